@@ -57,7 +57,10 @@ The side band carries early demand misses from the L2 controller during a
 restore. Each accepted miss gets exactly one answer, exactly three cycles
 after the cycle in which it was accepted. Answers come in acceptance order
 and have no ready signal. ``west_miss_ready`` is low only while the
-``clk_core`` logic is in reset (section 6.1).
+``clk_core`` logic is in reset (section 6.1). A reset of ``clk_core`` cancels
+the answer of every access whose answer is not given before the engine's
+reset takes effect. The L2 controller, reset by the same ``rst_core_n``, does
+not wait for these answers.
 
 The table lists the side-band ports.
 
@@ -155,14 +158,14 @@ beat.
 
 The table gives the arrays.
 
-=====  ===========  ========================  =============================================
-Code   Array        Index                     Beat contents
-=====  ===========  ========================  =============================================
-0      tag          set (bits 9:0), 0 to 1023  16 tag entries of 32 bits, way w in bits 32w+31:32w
-1      replacement  beat, 0 to 31             32 replacement fields of 16 bits, set 32b+k in bits 16k+15:16k
-2      TLB          beat, 0 to 255            8 TLB entries of 64 bits, entry e in bits 64e+63:64e
-3      data         {set, way}                one 64-byte line
-=====  ===========  ========================  =============================================
+=====  ===========  ==========================  ===========================================================
+Code   Array        Index                       Beat contents
+=====  ===========  ==========================  ===========================================================
+0      tag          set (bits 9:0), 0 to 1023   16 tag entries of 32 bits, way w in bits 32w+31:32w
+1      replacement  beat, 0 to 31               32 fields of 16 bits, set 32b+k in bits 16k+15:16k
+2      TLB          beat, 0 to 255              8 TLB entries of 64 bits, entry e in bits 64e+63:64e
+3      data         {set, way}                  one 64-byte line
+=====  ===========  ==========================  ===========================================================
 
 Index bits above those that an array uses are zero.
 
@@ -325,11 +328,14 @@ beats first, with invalid entries as zero. Every set then waits for refill.
 
 The refill walk follows the image phase. It takes promoted sets first and
 then sets in ascending order, skipping every set that is already issued. For
-each set it reads the tag beat back, marks the set issued, and sends one
-REFILL_REQ for each valid way, with the entry's state as the saved state.
+each set it marks the set issued in the cycle in which it picks the set,
+before the read-back of its tag beat, then reads the tag beat back and sends
+one REFILL_REQ for each valid way, with the entry's state as the saved state.
 Each set has three states in turn: waiting, issued and restored. A set is
-restored once the west write of its last refilled line has been accepted, or
-at once after its read-back when it has no valid way. The engine has 256
+restored once the walk has sent a REFILL_REQ for every valid way of the set
+and the west writes of all of these lines have been accepted, or at once
+after its read-back when it has no valid way. A set is never restored while
+the walk still holds it, even when none of its refills is in flight. The engine has 256
 refill tags; a tag is free again once both halves of its data are written.
 
 When both halves of a refill have arrived, the engine writes the line west
@@ -342,10 +348,10 @@ Shared when the line is now shared.
 
 From the start of a restore until every set is restored, the L2 sends every
 demand access on the side band, tag hits included, and uses a set only
-after a "restored" answer for it. The engine answers from its restored map
-as it stands three cycles before the answer. A "restored" answer for a set
-is given only after the west write of the set's last refilled line has been
-accepted.
+after a "restored" answer for it. The answer is "restored" when the last
+refill write of the set was accepted before the cycle in which the access
+was accepted, "not restored" when it was accepted after that cycle, and
+either when both fall in the same cycle.
 
 A miss to a waiting set that is not already in the promotion queue joins the
 queue, which holds eight sets. When the queue is full, the set is not queued;
@@ -377,6 +383,14 @@ STATUS.phase is FLUSH. Until FLUSH_ACK arrives, every received word is
 accepted and discarded. The save agent sends FLUSH_ACK after every
 REFILL_DATA of tags issued before the reset, and sends no image word until
 it receives RESTORE_REQ. The phase then becomes IDLE.
+
+FLUSH_REQ ends any image stream in progress. The save agent sends no IMAGE
+or IMAGE_END word after FLUSH_REQ until it receives a later RESTORE_REQ. It
+answers every FLUSH_REQ with one FLUSH_ACK, in order, and sends every
+FLUSH_ACK that it owes before the first word of a following image stream. A
+FLUSH_ACK received outside the flush is discarded. The granted state of a
+refill is fixed when the agent sends the first half, and grants made before
+a FLUSH_REQ lapse.
 
 5. Registers
 ============
@@ -476,6 +490,7 @@ miss and refill walk on one set           a waiting set is queued once; the walk
                                           restored map three cycles before the answer
 miss in the same cycle as the set's       either answer is correct; a "restored" answer
 last refill write                         is never given before that write is accepted
+set whose refills wait for a free tag     not restored, even with no refill in flight
 two misses to one set                     the set is queued at most once
 COMMAND during an operation               rejected, IRQ_STATUS.rejected
 COMMAND while one is crossing             waits, ``ahb_hreadyout`` low

@@ -1,0 +1,55 @@
+.. ---------------------------------------------------------------
+.. design_review.rst    Plan review findings and their coverage
+.. ---------------------------------------------------------------
+
+==========================
+Iguana-SRE design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+from the requirements and the plan alone. They worked concrete cases through
+the plan and reported only faults that they could show. Every finding below
+was fixed in the plan before the RTL was written. A second reading of the
+plan found cases S1 to S5. Each row names the test or run that covers it.
+
+The table gives the findings.
+
+=====  ===============================================================  ========  =================================================================  ==================================
+No.    Failing case                                                     Severity  Fix                                                                Covered by
+=====  ===============================================================  ========  =================================================================  ==================================
+R1     Runs that cross set images, and words that wait for eight        high      Runs end at each beat; a word holds at most two beats and closes   bench runs test=workload and
+       one-token sets, hold a word for up to about 100 cycles, so                 when no beat follows; a beat spans at most two words               test=sparse (latency per image)
+       both 10-cycle bounds fail
+R2     The ring as a pure overflow store with single-port macros sends  high      Four-word flip-flop FIFO before the east register on save and      test=workload (east utilisation),
+       2 words in 3 cycles on an uncompressed save                                the expander on restore; the ring is written only while the        test=backpressure
+                                                                                  FIFO is full
+R3     Two misses to one set, or a miss while its refills are in        high      Three set states with an issued map; a set is queued only while    Murphi models; test=promotion
+       flight, refill it twice and can overwrite a store made after               waiting and not queued; walk and queue skip issued sets
+       "restored"
+R4     Synchronous reset misses flip-flops behind closed clock gates,   high      Clock-gate enables forced on in reset; minimum reset length        four-state Icarus run;
+       so stale valid bits leave after reset                                      covers every pipeline                                              test=core_reset
+R5     A registered ready input loses a word or halves throughput       high      Ready inputs drive only the hold enable of the output register,    test=backpressure; func timing of
+                                                                                  with a one-word skid buffer                                        the ready paths
+R6     Zones too narrow for the macros with halos; the ring stack is a  medium    Zones from LEF sizes plus halos; clusters at most half the core    floorplan script and CI floorplan
+       wall 188 um tall                                                           tall; north pins over open core                                    check
+R7     About 1,690 west-to-east nets over the ring stack on M6 alone    medium    Corridor between macro clusters; line buffer crosses as 256-bit    first global route overflow and
+                                                                                  halves; M6 straps kept off macros                                  congestion map in runs/
+R8     A core reset with refills in flight lets old refill data land    medium    First east transfer after a core reset is FLUSH_REQ; received      test=core_reset
+       in a reused tag                                                            words are discarded until FLUSH_ACK
+R9     A ready pin accepts a beat in the first cycle of reset           medium    Three-stage reset synchroniser; ready flip-flops enter reset one   test=reset_edges
+                                                                                  cycle early and leave one cycle late
+R10    A synchronised HRESETn loses the first AHB transfer, and         medium    rst_fabric_n used directly as HRESETn; hreadyout high in reset     test=fabric_reset
+       hreadyout low in reset breaks AHB-Lite
+S1     A tag hit during wake reads data that has not been refilled,     high      During a restore the L2 sends every demand access on the side      test=promotion
+       because only misses use the side band                                      band and uses a set only after a "restored" answer
+S2     A line taken by another core during C6 comes back owned          high      Refill data carries the granted state, written with the line       Murphi message model;
+                                                                                  through west_wr_state; Invalid means not held                      test=promotion
+S3     A double-bit error in a run token shifts later entries into      high      An uncorrectable image word stops the restore; every image is      test=ecc
+       wrong sets and refills lines never held                                    written as zero, every set restored, the error reported
+S4     The flush after a wake's core reset discards the first image     high      RESTORE_REQ kind; the agent sends no image word before it          test=core_reset
+       words, since nothing asks for the images
+S5     LANES = 8 breaks both bounds (cycle 11 on each path)             medium    LANES fixed at 16                                                  test=workload (lanes, latencies)
+=====  ===============================================================  ========  =================================================================  ==================================
