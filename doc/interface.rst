@@ -335,8 +335,9 @@ Each set has three states in turn: waiting, issued and restored. A set is
 restored once the walk has sent a REFILL_REQ for every valid way of the set
 and the west writes of all of these lines have been accepted, or at once
 after its read-back when it has no valid way. A set is never restored while
-the walk still holds it, even when none of its refills is in flight. The engine has 256
-refill tags; a tag is free again once both halves of its data are written.
+the walk still holds it, even when none of its refills is in flight. Refill tags run
+from 0 to 255, and at most 64 refills are in flight, one for each line of
+the line buffer. A tag is free again once its line has been written west.
 
 When both halves of a refill have arrived, the engine writes the line west
 with ``west_wr_state`` equal to the granted state. The save agent grants
@@ -349,9 +350,10 @@ Shared when the line is now shared.
 From the start of a restore until every set is restored, the L2 sends every
 demand access on the side band, tag hits included, and uses a set only
 after a "restored" answer for it. The answer is "restored" when the last
-refill write of the set was accepted before the cycle in which the access
-was accepted, "not restored" when it was accepted after that cycle, and
-either when both fall in the same cycle.
+refill write of the set was accepted at least two cycles before the cycle in
+which the access was accepted, and "not restored" when that write was
+accepted in or after that cycle. In the cycle between, either answer can be
+given.
 
 A miss to a waiting set that is not already in the promotion queue joins the
 queue, which holds eight sets. When the queue is full, the set is not queued;
@@ -366,7 +368,7 @@ restore make every set restored. RESTORE makes every set waiting.
 ----------
 
 A single-bit error in any received save word is corrected and counted in
-CORRECTED. An uncorrectable error is counted in UNCORRECTABLE and sets
+CORRECTED. Both counters count every received word, discarded ones included. An uncorrectable error is counted in UNCORRECTABLE and sets
 IRQ_STATUS.ecc_error. The outcome depends on the kind:
 
 * IMAGE word: the engine stops writing images, accepts and discards image
