@@ -739,7 +739,11 @@ module iguana_sre (
     // Status
     // ------------------------------------------------------------
 
-    assign core_status = {promotions, misses, uncorrectable_total, corrected_total, refills,
-                          dirty_lines, save_words, restored_count, image_error, all_restored, phase};
+    // The status copy is registered once here, because the counters sit
+    // deep behind the walk and the handshake's hold register loads it.
+    always_ff @(posedge clk_core) begin
+        core_status <= {promotions, misses, uncorrectable_total, corrected_total, refills,
+                        dirty_lines, save_words, restored_count, image_error, all_restored, phase};
+    end
 
 endmodule

@@ -494,7 +494,11 @@ module sre_walk (
 
                 REFILL_CHECK: begin
                     if (check_done) begin
-                        refill_state <= check_issued ? REFILL_SELECT : REFILL_REQUEST;
+                        if (check_issued) begin
+                            refill_state <= REFILL_SELECT;
+                        end else begin
+                            refill_state <= REFILL_REQUEST;
+                        end
                         if (!from_queue) begin
                             scan_set <= scan_set + 1'b1;
                         end

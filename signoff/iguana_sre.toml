@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------
+# iguana_sre.toml    Sign-off configuration of iguana_sre
+# ----------------------------------------------------------------
+
+include = "signoff/iguana_sre.limits.toml"
+design  = "design.json"
+
+# make passes its own build folder with -D build=...
+[vars]
+build = "build"
+
+[files]
+synth = "$build/iguana_sre/synth/iguana_sre.v"
+odb   = "$build/iguana_sre/final.odb"
+gds   = "$build/iguana_sre/final.gds"
+
+# ----------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macro/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macro/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/iguana_sre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/iguana_sre_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the physical flow"
+
+# ----------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "core reset, synchronised into clk_core by u_core_reset and into clk_fabric by u_handshake.u_core_running_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["rst_fabric_n"]
+to     = ["u_handshake.u_fabric_running_sync.stage[0]"]
+reason = "fabric HRESETn, synchronised into clk_core by u_handshake.u_fabric_running_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_handshake.command_request", "u_handshake.status_acknowledge"]
+reason = "four-phase handshake, clk_fabric to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_handshake.command_acknowledge", "u_handshake.status_request"]
+reason = "four-phase handshake, clk_core to clk_fabric"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_handshake.command_hold"]
+reason = "command held while its request is high, loaded in clk_core on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_handshake.status_hold", "u_handshake.event_hold"]
+reason = "status and events held while their request is high, loaded in clk_fabric on the synchronised request"
+
+# ----------------------------------------------------------------
+# Ports outside the locked budgets
+# ----------------------------------------------------------------
+
+[[timing.port]]
+name     = "clk_*"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rst_core_n"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rst_fabric_n"
+input_ns = [0.0, 1.0]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "west_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "east_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------
+
+[[fault]]
+name    = "banned_cell"
+build   = "cp tests/cases/cell_report_banned.v build/iguana_sre/synth/iguana_sre.v"
+command = "make check-cells"
+says    = "instances outside the approved list"
+
+[[fault]]
+name    = "slvt_share"
+build   = "cp tests/cases/cell_report_slvt.v build/iguana_sre/synth/iguana_sre.v"
+command = "make check-cells"
+says    = "over the 25% limit"

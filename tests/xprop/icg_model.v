@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------
+// icg_model.v    Four-state model of the kit clock gate
+// ----------------------------------------------------------------
+
+// The kit's own model drives its function from specify-block delayed
+// nets, which Icarus leaves floating, so this latch model stands in.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
