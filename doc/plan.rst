@@ -251,6 +251,26 @@ a synchroniser's first stage.
 7. Floorplan
 ============
 
+7.1 Sizes
+---------
+
+The first full synthesis (section 11) gives about 20,200 um2 of cells, and
+scan replacement brings the cells to about 15,300 um2 of placeable area
+before repair, as counted by the floorplan script. The seven macros with
+their 2.5 um halos take 9,067 um2. At 48% of the core less the halos, the
+core is 177.3 x 230.6 um (ratio 1.30) inside a die of 181.7 x 234.9 um. The
+floorplan script computes these figures from the netlist at every run.
+
+The ring macros (16.72 x 42.0 um) stand as two back-to-back pairs at the
+north end of the core from x = 61 um to 95 um, 84 um tall, less than half
+the core height. The refill macro stands at the north edge at x = 114 um.
+The two line-buffer macros (33.25 x 46.8 um) stand back to back at the south
+edge from x = 61 um to 128 um. The corridor between the clusters is about
+100 um tall and carries every west-to-east route outside the macros.
+
+7.2 Zones
+---------
+
 The floorplan follows the data flow from the west pins through the
 compactor to the ring and the east pins, and back. Section 7.1 derives the
 sizes from the first placed netlist. Macros block M1 to M4, and M6 is the
@@ -277,6 +297,10 @@ and east transmit and receive data by save word along the east edge. AHB,
 clocks and scan sit on the north edge over open core area. The pin order
 files for the L2 and uncore neighbours are written by the script that places
 the pins.
+
+The west edge carries 1,061 pins and the east edge 638, all on M4, spread
+evenly along the edge on free tracks. Pin order files for the neighbours are written into
+the build folder and the hand-off views.
 
 8. Power grid
 =============

@@ -328,7 +328,7 @@ module iguana_sre (
     logic [7:0]   request_tag;
     logic [15:0]  request_address;
     logic [1:0]   request_state;
-    logic         refill_reserve;
+    logic         refill_channel_ready;
     logic         refill_write_valid;
     logic [13:0]  refill_write_index;
     logic [1:0]   refill_write_state;
@@ -379,7 +379,6 @@ module iguana_sre (
         .image_array               (expander_out_array),
         .image_index               (expander_out_index),
         .image_beat                (expander_out_beat),
-        .refill_reserve            (refill_reserve),
         .refill_valid              (refill_write_valid),
         .refill_index              (refill_write_index),
         .refill_state              (refill_write_state),
@@ -588,6 +587,7 @@ module iguana_sre (
     // After an uncorrectable image word the expander output is drained
     // and dropped instead of written.
     assign image_write_valid  = expander_out_valid & image_write_enable;
+    assign refill_channel_ready = channel_ready & !image_write_valid & !walk_valid;
     assign expander_out_ready = image_write_enable ? image_write_ready : 1'b1;
 
     // ------------------------------------------------------------
@@ -652,8 +652,7 @@ module iguana_sre (
         .buffer_slot        (buffer_slot),
         .buffer_write_data  (buffer_write_data),
         .buffer_read_data   (buffer_read_data),
-        .channel_ready      (channel_ready),
-        .write_reserve      (refill_reserve),
+        .channel_ready      (refill_channel_ready),
         .write_valid        (refill_write_valid),
         .write_index        (refill_write_index),
         .write_state        (refill_write_state),

@@ -20,18 +20,20 @@ module sre_receive_buffer #(
     output logic [WIDTH-1:0] head_data
 );
 
-    localparam int COUNT_BITS = $clog2(DEPTH + 1);
+    localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+    localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-    logic                  capture_valid_pin;
-    logic                  capture_ready;
-    logic [WIDTH-1:0]      capture_data;
-    logic                  capture_valid;
-    logic [WIDTH-1:0]      queue_data [DEPTH];
-    logic [COUNT_BITS-1:0] count;
-    logic [COUNT_BITS-1:0] count_next;
-    logic [COUNT_BITS-1:0] write_index;
-    logic                  pop;
-    logic                  push;
+    logic                    capture_valid_pin;
+    logic                    capture_ready;
+    logic [WIDTH-1:0]        capture_data;
+    logic                    capture_valid;
+    logic [WIDTH-1:0]        queue_data [DEPTH];
+    logic [COUNT_BITS-1:0]   count;
+    logic [COUNT_BITS-1:0]   count_next;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic                    pop;
+    logic                    push;
 
     // ------------------------------------------------------------
     // Pin capture
@@ -59,27 +61,36 @@ module sre_receive_buffer #(
     // Skid queue
     // ------------------------------------------------------------
 
-    assign head_valid  = (count != '0) | capture_valid;
-    assign head_data   = (count != '0) ? queue_data[0] : capture_data;
-    assign pop         = head_take & (count != '0);
-    assign push        = capture_valid & !(head_take & (count == '0));
-    assign write_index = count - COUNT_BITS'(pop);
-    assign count_next  = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    assign head_valid = (count != '0) | capture_valid;
+    assign head_data  = (count != '0) ? queue_data[read_pointer] : capture_data;
+    assign pop        = head_take & (count != '0);
+    assign push       = capture_valid & !(head_take & (count == '0));
+    assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            count <= '0;
+            count         <= '0;
+            read_pointer  <= '0;
+            write_pointer <= '0;
         end else begin
             count <= count_next;
+            if (pop) begin
+                read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+            end
+            if (push) begin
+                write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+            end
         end
     end
 
+    // Every captured word is written at the write pointer, taken or not,
+    // so the entry enables come from flip-flops alone and the consumer's
+    // take signal only moves the pointers. The entry is free because the
+    // ready flip-flop never lets a word in while the queue is full.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         always_ff @(posedge clk) begin
-            if (push && write_index == COUNT_BITS'(i)) begin
+            if (capture_valid && write_pointer == POINTER_BITS'(i)) begin
                 queue_data[i] <= capture_data;
-            end else if (pop && i < DEPTH - 1) begin
-                queue_data[i] <= queue_data[(i + 1) % DEPTH];
             end
         end
     end

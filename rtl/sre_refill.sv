@@ -47,7 +47,6 @@ module sre_refill #(
 
     // Line writes west
     input  logic         channel_ready,
-    output logic         write_reserve,
     output logic         write_valid,
     output logic [13:0]  write_index,
     output logic [1:0]   write_state,
@@ -320,7 +319,6 @@ module sre_refill #(
         end
     end
 
-    assign write_reserve = merge_start;
     assign write_valid   = merge_active;
     assign write_entry   = table_read_data[17:14];
     assign write_index   = table_read_data[13:0];

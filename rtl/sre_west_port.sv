@@ -48,7 +48,6 @@ module sre_west_port #(
     input  logic [511:0] image_beat,
 
     // Refill line writes
-    input  logic         refill_reserve,
     input  logic         refill_valid,
     input  logic [13:0]  refill_index,
     input  logic [1:0]   refill_state,
@@ -99,11 +98,14 @@ module sre_west_port #(
     logic                    read_push;
 
     assign select_refill = refill_valid;
-    assign select_image  = image_valid & !refill_valid & !refill_reserve;
-    assign select_walk   = walk_valid & !image_valid & !refill_valid & !refill_reserve;
+    // A refill merge starts only in a cycle with no image or walk request,
+    // so the channel is free for its line write in the next cycle without a
+    // reservation that would chain the refill tag lookup into these selects.
+    assign select_image  = image_valid & !refill_valid;
+    assign select_walk   = walk_valid & !image_valid & !refill_valid;
 
-    assign image_ready = channel_ready & !refill_valid & !refill_reserve;
-    assign walk_ready  = channel_ready & !image_valid & !refill_valid & !refill_reserve;
+    assign image_ready = channel_ready & !refill_valid;
+    assign walk_ready  = channel_ready & !image_valid & !refill_valid;
 
     assign refill_request = {1'b1, 2'd3, refill_index, refill_state, refill_data};
     assign image_request  = {1'b1, image_array, 4'd0, image_index, 2'd0, image_beat};
