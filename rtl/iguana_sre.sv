@@ -227,6 +227,7 @@ module iguana_sre (
     logic         compactor_out_ready;
     logic [255:0] compactor_out_word;
     logic         compactor_busy;
+    logic         compactor_unit_busy;
     logic         ring_in_valid;
     logic         ring_in_ready;
     logic [255:0] ring_in_word;
@@ -529,19 +530,41 @@ module iguana_sre (
     // Image datapath
     // ------------------------------------------------------------
 
+    // The intake register cuts the compactor's ready, which is decoded from
+    // its packer state, off the west read queue and the dirty-line path.
+    logic         intake_valid;
+    logic         intake_ready;
+    logic [511:0] intake_beat;
+    logic [1:0]   intake_array;
+
+    sre_skid_buffer #(
+        .WIDTH (514)
+    ) u_intake (
+        .clk       (clk_core),
+        .reset     (reset),
+        .in_valid  (compactor_in_valid),
+        .in_ready  (compactor_in_ready),
+        .in_data   ({head_array, head_beat}),
+        .out_valid (intake_valid),
+        .out_ready (intake_ready),
+        .out_data  ({intake_array, intake_beat})
+    );
+
     sre_compactor u_compactor (
         .clk       (clk_compactor),
         .reset     (reset),
         .scan_en   (scan_en),
-        .in_valid  (compactor_in_valid),
-        .in_ready  (compactor_in_ready),
-        .in_beat   (head_beat),
-        .in_array  (head_array),
+        .in_valid  (intake_valid),
+        .in_ready  (intake_ready),
+        .in_beat   (intake_beat),
+        .in_array  (intake_array),
         .out_valid (compactor_out_valid),
         .out_ready (compactor_out_ready),
         .out_word  (compactor_out_word),
-        .busy      (compactor_busy)
+        .busy      (compactor_unit_busy)
     );
+
+    assign compactor_busy = compactor_unit_busy | intake_valid;
 
     // The ring is shared: compactor to east on save, east to expander on
     // restore.
