@@ -148,7 +148,7 @@ Cycle  Save path                             Restore path
 =====  ====================================  ========================================
 0      west read data accepted               east word accepted
 1      west read data register               east receive register
-2      valid mask, run starts, prefix count  syndrome register
+2      compactor intake register             syndrome register
 3      slot assignment                       correction register, ring bypass
 4      steering                              token window and weights
 5      packer                                prefix count of weights
@@ -159,8 +159,9 @@ Cycle  Save path                             Restore path
 
 The word-closing rule adds at most one cycle on save, and the second beat of
 a word is written one cycle after the first on restore, so each bound comes
-to 9 cycles and leaves one spare cycle for a wire stage. The measured worst
-cases are given in section 12.
+to 9 cycles and leaves one spare cycle for a wire stage. The intake register
+in front of the compactor, added after run place-3 to cut the compactor's
+ready from the west read queue, takes that spare cycle on the save path.
 
 Every data and valid port is registered next to its pin. A ready input
 cannot be registered without losing a word, so each ready input drives only
@@ -254,16 +255,19 @@ a synchroniser's first stage.
 7.1 Sizes
 ---------
 
-The first full synthesis (section 11) gives about 20,200 um2 of cells, and
-scan replacement brings the cells to about 15,300 um2 of placeable area
-before repair, as counted by the floorplan script. The seven macros with
-their 2.5 um halos take 9,067 um2. At 48% of the core less the halos, the
-core is 177.3 x 230.6 um (ratio 1.30) inside a die of 181.7 x 234.9 um. The
-floorplan script computes these figures from the netlist at every run.
+The synthesised netlist of commit 0b6c109 holds 114,668 cells. After scan
+replacement the floorplan script counts about 15,800 um2 of standard cells.
+The seven macros with their 2.5 um halos take 9,067 um2. At 48% of the core
+less the halos, the core is 180.0 x 234.0 um (ratio 1.30, 42,119 um2). The
+floorplan script computes these figures from the netlist at every run, so
+they follow the RTL. The planned size was about 50,000 cells and 8,600 um2;
+the design is about 2.3 times that, because LANES is fixed at 16 and the
+compactor, expander, ring FIFOs, port queues and the two 1,024-bit set maps
+hold 19,300 flip-flops.
 
 The ring macros (16.72 x 42.0 um) stand as two back-to-back pairs at the
-north end of the core from x = 61 um to 95 um, 84 um tall, less than half
-the core height. The refill macro stands at the north edge at x = 114 um.
+north end of the core, about x = 61 um to 95 um in run place-3, 84 um tall,
+less than half the core height. The refill macro stands at the north edge at x = 114 um.
 The two line-buffer macros (33.25 x 46.8 um) stand back to back at the south
 edge from x = 61 um to 128 um. The corridor between the clusters is about
 100 um tall and carries every west-to-east route outside the macros.

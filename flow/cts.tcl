@@ -119,14 +119,27 @@ dict for {inst root} $macro_clocks {
     set lead [expr {$mean - [rise_arrival [$inst getName]/clk]}]
   }
 
-  for {set pad 0} {$lead > $macro_clock_lead + 10 && $pad < 8} {incr pad} {
+  # A padding buffer that overshoots the lead is taken out again.
+  set pads 0
+  while {$lead > $macro_clock_lead + 10 && $pads < 8} {
     $clock_pin disconnect
-    set net [clock_stage $macro_pad_buffer $net macro_clock_pad_${tap}_$pad $x $pin_y]
-    $clock_pin connect $net
+    set padded [clock_stage $macro_pad_buffer $net macro_clock_pad_${tap}_$pads $x $pin_y]
+    $clock_pin connect $padded
     estimate_parasitics -placement
-    set lead [expr {$mean - [rise_arrival [$inst getName]/clk]}]
+    set padded_lead [expr {$mean - [rise_arrival [$inst getName]/clk]}]
+    if {abs($padded_lead - $macro_clock_lead) >= abs($lead - $macro_clock_lead)} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      odb::dbInst_destroy [$block findInst macro_clock_pad_${tap}_$pads]
+      odb::dbNet_destroy $padded
+      estimate_parasitics -placement
+      break
+    }
+    set net  $padded
+    set lead $padded_lead
+    incr pads
   }
-  puts [format "cts: %s leads by %.1f ps with %d padding buffers" [$inst getName] $lead $pad]
+  puts [format "cts: %s leads by %.1f ps with %d padding buffers" [$inst getName] $lead $pads]
   incr tap
 }
 

@@ -6,13 +6,11 @@ BUILD          ?= build
 NUM_THREADS    ?= 8
 OPENROAD       ?= openroad
 KLAYOUT        ?= klayout
-YOSYS          ?= yosys
-IVERILOG       ?= iverilog
 PYTHON_EXE     ?= python3
 
 PNR_DIR        := $(BUILD)/iguana_sre
 SYNTH_NETLIST  ?= $(PNR_DIR)/synth/iguana_sre.v
-DONT_USE_FILE  ?= $(PNR_DIR)/cells/dont_use.txt
+DONT_USE_FILE  ?= $(BUILD)/cells/dont_use_cells.txt
 FLOW_SDC       ?= constraints/iguana_sre_flow.sdc
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 

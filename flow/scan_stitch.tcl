@@ -24,7 +24,7 @@ proc through_pin {inst} {
   if {[string match ICG* $master]} {
     return CLK
   }
-  if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+  if {[regexp {^(BUF|INV|CKINV)} $master]} {
     return A
   }
   return ""

@@ -78,7 +78,9 @@ set macro_pad_buffer        BUFx2_ASAP7_75t_R
 # Tap buffer and its wire into a 25 fF macro clock pin, at SS
 set macro_tap_delay         60
 set setup_margin            10
-set hold_margin             15
+# Most shift paths run straight from QN to the next SI, about 30 ps at
+# FF, so a larger margin puts a hold buffer on nearly every chain link.
+set hold_margin             5
 
 # ----------------------------------------------------------------
 # Routing

@@ -2,9 +2,9 @@
 .. place_1.rst    First full placement of iguana_sre
 .. ---------------------------------------------------------------
 
-==========================
+============================
 Run place-1: first placement
-==========================
+============================
 
 1. Run
 ======

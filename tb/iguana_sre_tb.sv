@@ -1,0 +1,1359 @@
+// ----------------------------------------------------------------
+// iguana_sre_tb.sv    Self-checking top-level testbench
+// ----------------------------------------------------------------
+
+module iguana_sre_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // ----------------------------------------------------------------
+    // Constants
+    // ----------------------------------------------------------------
+
+    localparam int BEATS = 1312;
+    localparam int LINES = 16384;
+    localparam int LANES = 16;
+
+    localparam logic [7:0] REG_ID          = 8'h00;
+    localparam logic [7:0] REG_COMMAND     = 8'h04;
+    localparam logic [7:0] REG_STATUS      = 8'h08;
+    localparam logic [7:0] REG_IRQ_STATUS  = 8'h0C;
+    localparam logic [7:0] REG_IRQ_ENABLE  = 8'h10;
+    localparam logic [7:0] REG_SAVE_WORDS  = 8'h14;
+    localparam logic [7:0] REG_DIRTY_LINES = 8'h18;
+    localparam logic [7:0] REG_REFILLS     = 8'h1C;
+    localparam logic [7:0] REG_CORRECTED   = 8'h20;
+    localparam logic [7:0] REG_UNCORRECT   = 8'h24;
+    localparam logic [7:0] REG_MISSES      = 8'h28;
+    localparam logic [7:0] REG_PROMOTIONS  = 8'h2C;
+
+    localparam logic [31:0] COMMAND_SAVE    = 32'h1;
+    localparam logic [31:0] COMMAND_RESTORE = 32'h2;
+    localparam logic [31:0] COMMAND_RELEASE = 32'h4;
+
+    localparam int IRQ_DONE       = 0;
+    localparam int IRQ_ECC        = 1;
+    localparam int IRQ_REJECTED   = 2;
+    localparam int IRQ_CORE_RESET = 3;
+
+    localparam int PHASE_IDLE   = 0;
+    localparam int PHASE_FLUSH  = 1;
+    localparam int PHASE_REFILL = 4;
+
+    localparam int WATCHDOG_CYCLES = 200000;
+
+    // ----------------------------------------------------------------
+    // Design
+    // ----------------------------------------------------------------
+
+    logic         clk_core;
+    logic         clk_fabric;
+    logic         rst_core_n;
+    logic         rst_fabric_n;
+
+    logic         west_req_valid;
+    logic         west_req_ready;
+    logic         west_req_write;
+    logic [1:0]   west_req_array;
+    logic [13:0]  west_req_index;
+    logic [511:0] west_wr_data;
+    logic [1:0]   west_wr_state;
+    logic         west_rd_valid;
+    logic         west_rd_ready;
+    logic [511:0] west_rd_data;
+    logic         west_miss_valid;
+    logic         west_miss_ready;
+    logic [9:0]   west_miss_set;
+    logic         west_miss_answer_valid;
+    logic         west_miss_answer_restored;
+
+    logic         east_tx_valid;
+    logic         east_tx_ready;
+    logic [287:0] east_tx_data;
+    logic [2:0]   east_tx_kind;
+    logic [15:0]  east_tx_address;
+    logic [7:0]   east_tx_tag;
+    logic [1:0]   east_tx_state;
+    logic         east_rx_valid;
+    logic         east_rx_ready;
+    logic [287:0] east_rx_data;
+    logic [2:0]   east_rx_kind;
+    logic [15:0]  east_rx_address;
+    logic [7:0]   east_rx_tag;
+    logic [1:0]   east_rx_state;
+
+    logic         ahb_hsel;
+    logic [7:0]   ahb_haddr;
+    logic [1:0]   ahb_htrans;
+    logic         ahb_hwrite;
+    logic [2:0]   ahb_hsize;
+    logic [31:0]  ahb_hwdata;
+    logic [31:0]  ahb_hrdata;
+    logic         ahb_hreadyout;
+    logic         ahb_hresp;
+    logic         ahb_irq;
+    logic [7:0]   scan_out;
+
+    iguana_sre dut (
+        .west_req_valid            (west_req_valid),
+        .west_req_ready            (west_req_ready),
+        .west_req_write            (west_req_write),
+        .west_req_array            (west_req_array),
+        .west_req_index            (west_req_index),
+        .west_wr_data              (west_wr_data),
+        .west_wr_state             (west_wr_state),
+        .west_rd_valid             (west_rd_valid),
+        .west_rd_ready             (west_rd_ready),
+        .west_rd_data              (west_rd_data),
+        .west_miss_valid           (west_miss_valid),
+        .west_miss_ready           (west_miss_ready),
+        .west_miss_set             (west_miss_set),
+        .west_miss_answer_valid    (west_miss_answer_valid),
+        .west_miss_answer_restored (west_miss_answer_restored),
+        .east_tx_valid             (east_tx_valid),
+        .east_tx_ready             (east_tx_ready),
+        .east_tx_data              (east_tx_data),
+        .east_tx_kind              (east_tx_kind),
+        .east_tx_address           (east_tx_address),
+        .east_tx_tag               (east_tx_tag),
+        .east_tx_state             (east_tx_state),
+        .east_rx_valid             (east_rx_valid),
+        .east_rx_ready             (east_rx_ready),
+        .east_rx_data              (east_rx_data),
+        .east_rx_kind              (east_rx_kind),
+        .east_rx_address           (east_rx_address),
+        .east_rx_tag               (east_rx_tag),
+        .east_rx_state             (east_rx_state),
+        .ahb_hsel                  (ahb_hsel),
+        .ahb_haddr                 (ahb_haddr),
+        .ahb_htrans                (ahb_htrans),
+        .ahb_hwrite                (ahb_hwrite),
+        .ahb_hsize                 (ahb_hsize),
+        .ahb_hwdata                (ahb_hwdata),
+        .ahb_hready                (ahb_hreadyout),
+        .ahb_hrdata                (ahb_hrdata),
+        .ahb_hreadyout             (ahb_hreadyout),
+        .ahb_hresp                 (ahb_hresp),
+        .ahb_irq                   (ahb_irq),
+        .clk_core                  (clk_core),
+        .clk_fabric                (clk_fabric),
+        .rst_core_n                (rst_core_n),
+        .rst_fabric_n              (rst_fabric_n),
+        .scan_en                   (1'b0),
+        .scan_in                   (8'h00),
+        .scan_out                  (scan_out)
+    );
+
+    // ----------------------------------------------------------------
+    // Models
+    // ----------------------------------------------------------------
+
+    sre_tb_l2 l2 (
+        .clk_core                  (clk_core),
+        .rst_core_n                (rst_core_n),
+        .west_req_valid            (west_req_valid),
+        .west_req_ready            (west_req_ready),
+        .west_req_write            (west_req_write),
+        .west_req_array            (west_req_array),
+        .west_req_index            (west_req_index),
+        .west_wr_data              (west_wr_data),
+        .west_wr_state             (west_wr_state),
+        .west_rd_valid             (west_rd_valid),
+        .west_rd_ready             (west_rd_ready),
+        .west_rd_data              (west_rd_data),
+        .west_miss_valid           (west_miss_valid),
+        .west_miss_ready           (west_miss_ready),
+        .west_miss_set             (west_miss_set),
+        .west_miss_answer_valid    (west_miss_answer_valid),
+        .west_miss_answer_restored (west_miss_answer_restored)
+    );
+
+    sre_tb_agent agent (
+        .clk_core        (clk_core),
+        .east_tx_valid   (east_tx_valid),
+        .east_tx_ready   (east_tx_ready),
+        .east_tx_data    (east_tx_data),
+        .east_tx_kind    (east_tx_kind),
+        .east_tx_address (east_tx_address),
+        .east_tx_tag     (east_tx_tag),
+        .east_tx_state   (east_tx_state),
+        .east_rx_valid   (east_rx_valid),
+        .east_rx_ready   (east_rx_ready),
+        .east_rx_data    (east_rx_data),
+        .east_rx_kind    (east_rx_kind),
+        .east_rx_address (east_rx_address),
+        .east_rx_tag     (east_rx_tag),
+        .east_rx_state   (east_rx_state)
+    );
+
+    sre_tb_ahb ahb (
+        .clk_fabric    (clk_fabric),
+        .rst_fabric_n  (rst_fabric_n),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp)
+    );
+
+    // ----------------------------------------------------------------
+    // Clocks
+    // ----------------------------------------------------------------
+
+    real   period_ns = 1.176;
+    real   fabric_phase_ns;
+    string test = "workload";
+    int    seed = 1;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("test=%s", test));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        fabric_phase_ns = 0.1 + 0.01 * $urandom_range(180);
+        clk_core = 1'b0;
+        clk_fabric = 1'b0;
+        fork
+            forever #(period_ns / 2.0) clk_core = ~clk_core;
+            begin
+                #(fabric_phase_ns);
+                forever #1.0 clk_fabric = ~clk_fabric;
+            end
+        join_none
+    end
+
+    // ----------------------------------------------------------------
+    // Reporting
+    // ----------------------------------------------------------------
+
+    int cycle;
+    int errors;
+
+    always @(posedge clk_core)
+        cycle <= cycle + 1;
+
+    function automatic void fail(input string text);
+        errors++;
+        if (errors <= 20)
+            $display("error: cycle %0d: %s", cycle, text);
+    endfunction
+
+    function automatic int total_errors();
+        return errors + l2.errors + agent.errors + ahb.errors;
+    endfunction
+
+    task automatic finish_run();
+        if (total_errors() == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", total_errors());
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    initial begin
+        #(WATCHDOG_CYCLES * period_ns);
+        $display("watchdog: run did not finish within %0d cycles", WATCHDOG_CYCLES);
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // ----------------------------------------------------------------
+    // Reset windows
+    // ----------------------------------------------------------------
+
+    // The engine takes rst_core_n through three flip-flops, so its logic is
+    // in reset from the fourth edge after assertion to the fourth edge after
+    // release, and its ready outputs one cycle longer on each side.
+
+    logic sampled_ready [3];
+    logic sampled_valid [3];
+
+    always @(negedge clk_core) begin
+        sampled_ready[0] <= west_rd_ready;
+        sampled_ready[1] <= east_rx_ready;
+        sampled_ready[2] <= west_miss_ready;
+        sampled_valid[0] <= west_req_valid;
+        sampled_valid[1] <= east_tx_valid;
+        sampled_valid[2] <= west_miss_answer_valid;
+    end
+
+    int  edges_since_assert;
+    int  edges_since_release;
+    bit  reset_reached;
+    bit  judge;
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            edges_since_assert <= edges_since_assert + 1;
+            edges_since_release <= 0;
+            if (edges_since_assert + 1 >= 4)
+                reset_reached <= 1'b1;
+            if (edges_since_assert + 1 >= 4)
+                check_ready_low("in reset");
+            if (edges_since_assert + 1 >= 5)
+                check_valid_low("in reset");
+        end else begin
+            edges_since_assert <= 0;
+            edges_since_release <= edges_since_release + 1;
+            if (reset_reached && edges_since_release + 1 <= 4) begin
+                check_ready_low("after release");
+                check_valid_low("after release");
+            end
+            if (edges_since_release + 1 > 4)
+                reset_reached <= 1'b0;
+        end
+    end
+
+    function automatic void check_ready_low(input string when);
+        if (!judge && !reset_reached)
+            return;
+        if (sampled_ready[0] || sampled_ready[1] || sampled_ready[2])
+            fail($sformatf("ready output high %s (rd %0b rx %0b miss %0b)", when,
+                           sampled_ready[0], sampled_ready[1], sampled_ready[2]));
+    endfunction
+
+    function automatic void check_valid_low(input string when);
+        if (sampled_valid[0] || sampled_valid[1] || sampled_valid[2])
+            fail($sformatf("valid output high %s (req %0b tx %0b answer %0b)", when,
+                           sampled_valid[0], sampled_valid[1], sampled_valid[2]));
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Register access
+    // ----------------------------------------------------------------
+
+    task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+        ahb.write(address, data);
+    endtask
+
+    task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+        ahb.read(address, data);
+    endtask
+
+    task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask,
+                              input logic [31:0] value, input string name);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) != (value & mask))
+            fail($sformatf("%s reads %08h, expected %08h under mask %08h", name, data, value,
+                           mask));
+    endtask
+
+    task automatic wait_core(input int cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task automatic wait_fabric(input int cycles);
+        repeat (cycles) @(posedge clk_fabric);
+    endtask
+
+    task automatic read_status(output logic [31:0] status);
+        reg_read(REG_STATUS, status);
+    endtask
+
+    task automatic wait_phase(input int phase, input int limit);
+        logic [31:0] status;
+        for (int i = 0; i < limit; i++) begin
+            read_status(status);
+            if (int'(status[2:0]) == phase && !status[4])
+                return;
+            wait_fabric(4);
+        end
+        fail($sformatf("phase %0d not reached, STATUS %08h", phase, status));
+    endtask
+
+    // Counters are copies refreshed within 32 clk_fabric cycles
+    task automatic settle();
+        wait_fabric(40);
+    endtask
+
+    task automatic wait_done(input int limit_cycles);
+        int start = cycle;
+        while (!ahb_irq) begin
+            @(negedge clk_fabric);
+            if (cycle - start > limit_cycles) begin
+                fail("DONE not reached");
+                return;
+            end
+        end
+        reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "IRQ_STATUS.done");
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        wait_phase(PHASE_IDLE, 2000);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Resets
+    // ----------------------------------------------------------------
+
+    task automatic assert_core_reset();
+        rst_core_n = 1'b0;
+        agent.note_core_reset();
+    endtask
+
+    task automatic core_reset(input int cycles, input real assert_fraction,
+                              input real release_fraction);
+        @(posedge clk_core);
+        #(period_ns * (0.05 + 0.9 * assert_fraction));
+        assert_core_reset();
+        wait_core(cycles);
+        #(period_ns * (0.05 + 0.9 * release_fraction));
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic fabric_reset(input int cycles);
+        @(posedge clk_fabric);
+        #0.3;
+        rst_fabric_n = 1'b0;
+        wait_fabric(cycles);
+        #0.3;
+        rst_fabric_n = 1'b1;
+    endtask
+
+    task automatic wait_flush_done();
+        wait_phase(PHASE_IDLE, 3000);
+        if (agent.flush_expected)
+            fail("no FLUSH_REQ after the core reset");
+    endtask
+
+    task automatic power_on();
+        rst_core_n = 1'b0;
+        rst_fabric_n = 1'b0;
+        agent.note_core_reset();
+        wait_core(24);
+        judge = 1;
+        @(posedge clk_fabric);
+        #0.3;
+        rst_fabric_n = 1'b1;
+        #(period_ns * 0.3);
+        rst_core_n = 1'b1;
+        ahb.checking = 1;
+        wait_core(8);
+        wait_flush_done();
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Cases
+    // ----------------------------------------------------------------
+
+    logic [31:0] image_flat [BEATS * 16];
+    int          dirty_lines;
+    int          valid_lines;
+
+    function automatic logic [31:0] image_lane(input int beat, input int lane);
+        return image_flat[beat * 16 + lane];
+    endfunction
+
+    function automatic logic [511:0] image_beat(input int beat);
+        logic [511:0] value;
+        for (int l = 0; l < 16; l++)
+            value[32 * l +: 32] = image_flat[beat * 16 + l];
+        return value;
+    endfunction
+
+    function automatic logic [511:0] random_beat();
+        logic [511:0] value;
+        for (int l = 0; l < 16; l++)
+            value[32 * l +: 32] = $urandom;
+        return value;
+    endfunction
+
+    task automatic load_case(input string name);
+        $readmemh({"tests/cases/", name, "_image.hex"}, image_flat);
+        agent.load_tokens({"tests/cases/", name, "_tokens.hex"});
+        dirty_lines = 0;
+        valid_lines = 0;
+        for (int s = 0; s < 1024; s++) begin
+            l2.tag_array[s] = image_beat(s);
+            for (int w = 0; w < 16; w++) begin
+                logic [1:0] state = image_lane(s, w)[31:30];
+                agent.saved_state[s * 16 + w] = state;
+                if (state == 2'd3)
+                    dirty_lines++;
+                if (state != 2'd0)
+                    valid_lines++;
+            end
+        end
+        for (int b = 0; b < 32; b++)
+            l2.replacement_array[b] = image_beat(1024 + b);
+        for (int b = 0; b < 256; b++)
+            l2.tlb_array[b] = image_beat(1056 + b);
+        for (int i = 0; i < LINES; i++) begin
+            l2.data_array[i] = random_beat();
+            agent.line_memory[i] = l2.data_array[i];
+        end
+        agent.expected_dirty = dirty_lines;
+    endtask
+
+    // Tokens and states of a case whose stream the agent returns, without a save
+    task automatic load_restore_case(input string name);
+        $readmemh({"tests/cases/", name, "_image.hex"}, image_flat);
+        agent.load_tokens({"tests/cases/", name, "_tokens.hex"});
+        agent.load_stream({"tests/cases/", name, "_stream.hex"});
+        valid_lines = 0;
+        for (int s = 0; s < 1024; s++)
+            for (int w = 0; w < 16; w++) begin
+                agent.saved_state[s * 16 + w] = image_lane(s, w)[31:30];
+                if (image_lane(s, w)[31:30] != 0)
+                    valid_lines++;
+            end
+        for (int i = 0; i < LINES; i++)
+            agent.line_memory[i] = random_beat();
+    endtask
+
+    // C6 loses the arrays
+    task automatic scramble_l2();
+        for (int s = 0; s < 1024; s++)
+            l2.tag_array[s] = random_beat();
+        for (int b = 0; b < 32; b++)
+            l2.replacement_array[b] = random_beat();
+        for (int b = 0; b < 256; b++)
+            l2.tlb_array[b] = random_beat();
+        for (int i = 0; i < LINES; i++)
+            l2.data_array[i] = random_beat();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Save
+    // ----------------------------------------------------------------
+
+    task automatic run_save(input bit check_registers);
+        agent.begin_save();
+        l2.write_allowed = 0;
+        reg_write(REG_COMMAND, COMMAND_SAVE);
+        wait_done(60000);
+        check_save(check_registers);
+    endtask
+
+    task automatic check_save(input bit check_registers);
+        if (!agent.save_done)
+            fail("save ended without IMAGE_END");
+        if (check_registers) begin
+            settle();
+            reg_expect(REG_SAVE_WORDS, 32'hFFFF_FFFF, agent.saved_count + agent.save_line_words,
+                       "SAVE_WORDS");
+            reg_expect(REG_DIRTY_LINES, 32'hFFFF_FFFF, dirty_lines, "DIRTY_LINES");
+        end
+        $display("save: %0d image words, %0d line words, %0d dirty lines", agent.saved_count,
+                 agent.save_line_words, agent.dirty_lines_seen);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Restore
+    // ----------------------------------------------------------------
+
+    task automatic start_restore();
+        scramble_l2();
+        agent.begin_restore();
+        l2.begin_restore();
+        reg_write(REG_COMMAND, COMMAND_RESTORE);
+    endtask
+
+    task automatic finish_restore(input bit check_registers);
+        logic [31:0] status;
+        wait_done(200000);
+        l2.expect_restored = 1;
+        check_restored_image();
+        settle();
+        read_status(status);
+        if (!status[3] || status[26:16] != 11'd1024)
+            fail($sformatf("STATUS %08h after the restore", status));
+        if (check_registers)
+            reg_expect(REG_REFILLS, 32'hFFFF_FFFF, agent.refill_requests, "REFILLS");
+        $display("restore: %0d refills, %0d misses answered, %0d restored", agent.refill_requests,
+                 l2.answers_total, l2.answers_restored);
+    endtask
+
+    task automatic run_restore(input bit check_registers);
+        start_restore();
+        finish_restore(check_registers);
+    endtask
+
+    // Restored arrays equal the image with invalid entries as zero and the
+    // granted states applied
+    function automatic void check_restored_image();
+        int mismatches = 0;
+        for (int s = 0; s < 1024; s++) begin
+            logic [511:0] expected = '0;
+            for (int w = 0; w < 16; w++) begin
+                logic [31:0] entry = image_lane(s, w);
+                int line = s * 16 + w;
+                if (entry[31:30] != 0) begin
+                    expected[32 * w +: 32] = {agent.grant[line], entry[29:0]};
+                    if (agent.refill_count[line] != 1)
+                        fail($sformatf("line %0d refilled %0d times", line,
+                                       agent.refill_count[line]));
+                    if (agent.grant[line] != 0 && l2.data_array[line] != agent.line_memory[line])
+                        fail($sformatf("line %0d data differs after the refill", line));
+                end
+            end
+            if (l2.tag_array[s] != expected) begin
+                mismatches++;
+                if (mismatches < 5)
+                    fail($sformatf("tag beat %0d differs after the restore", s));
+            end
+        end
+        for (int b = 0; b < 32; b++)
+            if (l2.replacement_array[b] != image_beat(1024 + b))
+                fail($sformatf("replacement beat %0d differs after the restore", b));
+        for (int b = 0; b < 256; b++) begin
+            logic [511:0] expected = image_beat(1056 + b);
+            for (int e = 0; e < 8; e++)
+                if (!expected[64 * e + 63])
+                    expected[64 * e +: 64] = '0;
+            if (l2.tlb_array[b] != expected) begin
+                mismatches++;
+                if (mismatches < 10)
+                    fail($sformatf("TLB beat %0d differs after the restore", b));
+            end
+        end
+        if (l2.data_writes != agent.refill_requests)
+            fail($sformatf("%0d line writes for %0d refills", l2.data_writes,
+                           agent.refill_requests));
+        if (agent.refill_requests != valid_lines)
+            fail($sformatf("%0d refills for %0d valid lines", agent.refill_requests, valid_lines));
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Latency
+    // ----------------------------------------------------------------
+
+    // A bound counts only for beats that no earlier word delayed: the port
+    // was idle in the cycle before, or the word follows a counted word of
+    // the same beat.
+
+    int save_latency_worst = -1;
+    int restore_latency_worst = -1;
+    int save_latency_count;
+    int restore_latency_count;
+
+    function automatic void measure_save_latency();
+        bit counted [4096];
+        for (int w = 0; w < agent.saved_count; w++) begin
+            int valid_cycle = agent.image_word_valid_cycle[w];
+            counted[w] = valid_cycle > 0 && agent.east_idle[valid_cycle - 1];
+            if (w > 0 && counted[w - 1] && agent.word_continues_tx[w] &&
+                agent.image_word_valid_cycle[w - 1] == valid_cycle - 1)
+                counted[w] = 1;
+        end
+        for (int b = 0; b < BEATS; b++) begin
+            int w = agent.beat_word_tx[b];
+            if (counted[w]) begin
+                int latency = agent.image_word_valid_cycle[w] - l2.beat_accept_cycle[b];
+                save_latency_count++;
+                if (latency > save_latency_worst)
+                    save_latency_worst = latency;
+                if (latency > 10)
+                    fail($sformatf("save latency of beat %0d is %0d cycles", b, latency));
+            end
+        end
+    endfunction
+
+    function automatic void measure_restore_latency();
+        bit counted [BEATS];
+        for (int b = 0; b < BEATS; b++) begin
+            int valid_cycle = l2.beat_write_valid_cycle[b];
+            int latency;
+            counted[b] = valid_cycle > 0 && l2.west_idle[valid_cycle - 1];
+            if (b > 0 && counted[b - 1] && l2.beat_write_valid_cycle[b - 1] == valid_cycle - 1 &&
+                agent.beat_word_rx[b] - agent.beat_word_rx[b - 1] <= 1)
+                counted[b] = 1;
+            if (!counted[b])
+                continue;
+            latency = valid_cycle - agent.rx_accept_cycle[agent.beat_word_rx[b]];
+            restore_latency_count++;
+            if (latency > restore_latency_worst)
+                restore_latency_worst = latency;
+            if (latency > 10)
+                fail($sformatf("restore latency of beat %0d is %0d cycles", b, latency));
+        end
+    endfunction
+
+    function automatic void report_latency();
+        if (save_latency_count == 0 || restore_latency_count == 0)
+            fail("no beat met the conditions of the latency bounds");
+        $display("latency: save worst %0d over %0d beats, restore worst %0d over %0d beats",
+                 save_latency_worst, save_latency_count, restore_latency_worst,
+                 restore_latency_count);
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Checks shared by the tests
+    // ----------------------------------------------------------------
+
+    function automatic void check_hsiao_samples();
+        logic [31:0] flat [64 + 96];
+        $readmemh("tests/cases/hsiao.hex", flat);
+        for (int i = 0; i < 32; i++) begin
+            logic [63:0] data = {flat[64 + 3 * i], flat[64 + 3 * i + 1]};
+            if (agent.check_bits(data) != flat[64 + 3 * i + 2][7:0])
+                fail($sformatf("bench encoder differs from the model for %016h", data));
+        end
+    endfunction
+
+    task automatic expect_irq_bit(input int position, input bit value, input string name);
+        logic [31:0] data;
+        reg_read(REG_IRQ_STATUS, data);
+        if (data[position] != value)
+            fail($sformatf("IRQ_STATUS.%s is %0b, expected %0b", name, data[position], value));
+    endtask
+
+    task automatic read_counter(input logic [7:0] address, output int value);
+        logic [31:0] data;
+        reg_read(address, data);
+        value = int'(data[15:0]);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: workload
+    // ----------------------------------------------------------------
+
+    task automatic test_workload();
+        int save_cycles;
+        int save_words;
+        int intake_first;
+        int intake_last;
+
+        // Uncompressed save with dirty lines
+        load_case("full");
+        run_save(1);
+        save_cycles = agent.save_last_cycle - agent.save_first_cycle + 1;
+        save_words = agent.saved_count + agent.save_line_words;
+        measure_save_latency();
+
+        // Compressible save
+        load_case("light");
+        run_save(1);
+        intake_first = l2.beat_accept_cycle[0];
+        intake_last = l2.beat_accept_cycle[0];
+        for (int b = 0; b < BEATS; b++) begin
+            if (l2.beat_accept_cycle[b] < intake_first)
+                intake_first = l2.beat_accept_cycle[b];
+            if (l2.beat_accept_cycle[b] > intake_last)
+                intake_last = l2.beat_accept_cycle[b];
+        end
+        measure_save_latency();
+
+        // Restore with refills and early misses
+        agent.pace_images = 1;
+        l2.miss_percent = 5;
+        run_restore(1);
+        l2.miss_percent = 0;
+        measure_restore_latency();
+
+        report_latency();
+        $display("FIGURE save_latency_cycles %0d", save_latency_worst);
+        $display("FIGURE restore_latency_cycles %0d", restore_latency_worst);
+        $display("FIGURE save_cycles %0d", save_cycles);
+        $display("FIGURE save_east_words %0d", save_words);
+        $display("FIGURE intake_images %0d", BEATS);
+        $display("FIGURE intake_cycles %0d", intake_last - intake_first + 1);
+        $display("FIGURE lanes %0d", LANES);
+        if (save_words < 0.95 * save_cycles)
+            fail($sformatf("east utilisation %0d words in %0d cycles", save_words, save_cycles));
+        if (BEATS < 0.9 * (intake_last - intake_first + 1))
+            fail("compactor intake below 0.9 set images a cycle");
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: sparse and empty images (R1)
+    // ----------------------------------------------------------------
+
+    task automatic test_sparse();
+        load_case("sparse");
+        run_save(1);
+        measure_save_latency();
+        agent.pace_images = 1;
+        run_restore(1);
+        measure_restore_latency();
+        report_latency();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: long backpressure on both directions (R2)
+    // ----------------------------------------------------------------
+
+    task automatic test_backpressure();
+        int reads_before;
+        int stall_cycles = 0;
+
+        // Save held east until the ring is full and the west port stops
+        load_case("full");
+        agent.begin_save();
+        reg_write(REG_COMMAND, COMMAND_SAVE);
+        wait (agent.incoming_count >= 300);
+        agent.tx_hold = 1;
+        wait_core(1200);
+        reads_before = l2.tag_reads;
+        wait_core(200);
+        if (l2.tag_reads != reads_before)
+            fail("west reads go on while the east port has been held for 1,200 cycles");
+        agent.tx_hold = 0;
+        wait_done(60000);
+        check_save(1);
+
+        // Restore held west until east_rx_ready falls
+        load_restore_case("sparse");
+        start_restore();
+        wait (agent.image_pointer >= 20);
+        l2.req_hold = 1;
+        for (int i = 0; i < 1500; i++) begin
+            @(posedge clk_core);
+            if (east_rx_valid && !agent.sampled_east_rx_ready)
+                stall_cycles++;
+        end
+        l2.req_hold = 0;
+        if (stall_cycles < 500)
+            fail($sformatf("east_rx_ready held the agent for only %0d cycles", stall_cycles));
+        finish_restore(1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: random backpressure on every channel (R5)
+    // ----------------------------------------------------------------
+
+    task automatic test_random();
+        agent.tx_ready_percent = 40 + $urandom_range(40);
+        agent.rx_gap_percent = $urandom_range(50);
+        l2.req_ready_percent = 40 + $urandom_range(40);
+        l2.rd_gap_percent = $urandom_range(50);
+        l2.read_latency = 1 + $urandom_range(6);
+        agent.grant_invalid_percent = 5;
+        agent.grant_shared_percent = 30;
+        load_case("sparse");
+        run_save(1);
+        l2.miss_percent = 3;
+        run_restore(1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: promotion, repeated misses and granted states (R3)
+    // ----------------------------------------------------------------
+
+    task automatic test_promotion();
+        int promoted [$];
+        int promotions_base;
+        int promotions;
+        int misses;
+        int set;
+
+        load_restore_case("sparse");
+        agent.grant_invalid_percent = 15;
+        agent.grant_shared_percent = 60;
+        agent.refill_delay_min = 40;
+        agent.refill_delay_max = 200;
+        read_counter(REG_PROMOTIONS, promotions_base);
+
+        // Image phase: one set ten times, then ten more sets for a full queue
+        set = 300 + $urandom_range(100);
+        while (image_lane(set, 0)[31:30] == 0 && image_lane(set, 1)[31:30] == 0)
+            set++;
+        promoted.push_back(set);
+        while (promoted.size() < 11) begin
+            int candidate = 420 + $urandom_range(600);
+            bit used = 0;
+            bit valid = 0;
+            foreach (promoted[i])
+                if (promoted[i] == candidate)
+                    used = 1;
+            for (int w = 0; w < 16; w++)
+                if (image_lane(candidate, w)[31:30] != 0)
+                    valid = 1;
+            if (!used && valid)
+                promoted.push_back(candidate);
+        end
+        start_restore();
+        wait (agent.restore_request_seen);
+        for (int i = 0; i < 10; i++)
+            l2.miss_queue.push_back(promoted[0]);
+        for (int i = 1; i < 11; i++)
+            l2.miss_queue.push_back(promoted[i]);
+        wait_phase(PHASE_REFILL, 5000);
+        settle();
+        read_counter(REG_PROMOTIONS, promotions);
+        if (promotions != promotions_base + 8)
+            fail($sformatf("PROMOTIONS rose by %0d for eleven waiting sets and a queue of eight",
+                           promotions - promotions_base));
+
+        // Promoted sets go first, in queue order
+        wait (agent.refill_set_order.size() >= 9);
+        for (int i = 0; i < 8; i++)
+            if (agent.refill_set_order[i] != promoted[i])
+                fail($sformatf("refill set %0d is %0d, promoted set %0d", i,
+                               agent.refill_set_order[i], promoted[i]));
+
+        // Misses to issued sets whose refills are in flight
+        for (int i = 0; i < 4; i++)
+            for (int k = 0; k < 3; k++)
+                l2.miss_queue.push_back(agent.refill_set_order[i]);
+        wait_core(60);
+        settle();
+        read_counter(REG_PROMOTIONS, promotions);
+        if (promotions != promotions_base + 8)
+            fail("a miss to an issued set was queued for promotion");
+
+        // Misses during read-back and at random
+        l2.readback_misses = 1;
+        l2.miss_percent = 4;
+        finish_restore(1);
+        l2.readback_misses = 0;
+        l2.miss_percent = 0;
+
+        // After the restore every answer is restored
+        for (int i = 0; i < 16; i++)
+            l2.miss_queue.push_back($urandom_range(1023));
+        wait_core(60);
+        settle();
+        read_counter(REG_MISSES, misses);
+        if (misses != (l2.misses_accepted > 65535 ? 65535 : l2.misses_accepted))
+            fail($sformatf("MISSES is %0d, the side band answered %0d", misses,
+                           l2.misses_accepted));
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: core reset in mid-traffic (R4, R8)
+    // ----------------------------------------------------------------
+
+    task automatic test_core_reset();
+        logic [31:0] status;
+
+        // Save with stalled pipelines
+        load_case("full");
+        agent.begin_save();
+        l2.rd_gap_percent = 30;
+        reg_write(REG_COMMAND, COMMAND_SAVE);
+        wait (agent.incoming_count >= 100);
+        agent.tx_hold = 1;
+        wait_core(300);
+        l2.misses_accepted = 0;
+        core_reset(16, 0.4, 0.6);
+        agent.tx_hold = 0;
+        l2.rd_gap_percent = 0;
+        wait_flush_done();
+        expect_irq_bit(IRQ_CORE_RESET, 1, "core_reset");
+        read_status(status);
+        if (status[4] || status[3])
+            fail($sformatf("STATUS %08h after a core reset", status));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Clean save afterwards
+        load_case("light");
+        run_save(1);
+
+        // Restore reset with many refills in flight
+        agent.refill_delay_min = 400;
+        agent.refill_delay_max = 900;
+        load_restore_case("light");
+        start_restore();
+        wait (agent.outstanding_halves >= 400);
+        $display("core reset with %0d refill halves in flight", agent.outstanding_halves);
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        assert_core_reset();
+        wait_core(5);
+        l2.write_allowed = 0;
+        wait_core(11);
+        #(period_ns * 0.5);
+        rst_core_n = 1'b1;
+        wait_core(4);
+        if (agent.outstanding_halves == 0)
+            fail("no refill data left in flight for the flush");
+        wait_flush_done();
+        if (!agent.flush_ack_sent)
+            fail("flush ended before FLUSH_ACK");
+        if (agent.outstanding_halves != 0)
+            fail("FLUSH_ACK overtook earlier refill data");
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Restore again from the images the agent kept
+        agent.refill_delay_min = 1;
+        agent.refill_delay_max = 24;
+        agent.flush_ack_sent = 0;
+        run_restore(1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: beats around reset edges (R9)
+    // ----------------------------------------------------------------
+
+    task automatic test_reset_edges();
+        for (int i = 0; i < 6; i++) begin
+            load_case("light");
+            agent.begin_save();
+            reg_write(REG_COMMAND, COMMAND_SAVE);
+            wait_core(40 + 7 * i);
+            l2.miss_stress = 1;
+            l2.rd_stress = 1;
+            agent.junk_rx = 1;
+            core_reset(16 + i, i / 6.0, (5 - i) / 6.0);
+            wait_core(12);
+            l2.miss_stress = 0;
+            l2.rd_stress = 0;
+            agent.junk_rx = 0;
+            wait_flush_done();
+            reg_write(REG_IRQ_STATUS, 32'hF);
+        end
+        load_case("light");
+        run_save(1);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: fabric reset and AHB in the first cycle (R10)
+    // ----------------------------------------------------------------
+
+    task automatic first_cycle_access();
+        logic [31:0] data;
+        ahb.write_read(REG_IRQ_ENABLE, 32'h5, REG_IRQ_ENABLE, data);
+        if (data != 32'h5)
+            fail($sformatf("IRQ_ENABLE written in the first cycle after reset reads %08h", data));
+        ahb.read(REG_ID, data);
+        if (data != 32'h5352_4501)
+            fail($sformatf("ID reads %08h", data));
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
+    task automatic fabric_reset_then_access(input int cycles);
+        fabric_reset(cycles);
+        first_cycle_access();
+    endtask
+
+    task automatic test_fabric_reset();
+        logic [31:0] status;
+        bit pending_seen;
+
+        // Registers reset alone, access in the first cycle
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        fabric_reset(4);
+        ahb.read(REG_IRQ_ENABLE, status);
+        if (status != 0)
+            fail("IRQ_ENABLE survives rst_fabric_n");
+        fabric_reset_then_access(4);
+
+        // Save goes on through a fabric reset
+        load_case("light");
+        agent.begin_save();
+        reg_write(REG_COMMAND, COMMAND_SAVE);
+        wait_core(300);
+        fabric_reset_then_access(4);
+        wait (agent.save_done || cycle > 400000);
+        wait_phase(PHASE_IDLE, 2000);
+        check_save(0);
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Accesses in every cycle of a command crossing
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        pending_seen = 0;
+        for (int i = 0; i < 24; i++) begin
+            read_status(status);
+            if (status[4])
+                pending_seen = 1;
+        end
+        if (!pending_seen)
+            fail("STATUS.pending never seen during a command crossing");
+        if (status[4] || !status[3])
+            fail($sformatf("STATUS %08h after RELEASE", status));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Fabric reset in each cycle of a crossing: executed once or not at all
+        for (int k = 0; k < 12; k++) begin
+            core_reset(16, 0.5, 0.5);
+            wait_flush_done();
+            reg_write(REG_IRQ_STATUS, 32'hF);
+            reg_write(REG_COMMAND, COMMAND_RELEASE);
+            wait_fabric(k);
+            fabric_reset_then_access(4);
+            wait_core(80);
+            settle();
+            read_status(status);
+            if (status[4])
+                fail($sformatf("STATUS.pending stays set after a fabric reset, offset %0d", k));
+            if (status[3] != (status[26:16] == 11'd1024))
+                fail($sformatf("STATUS %08h is inconsistent, offset %0d", status, k));
+            $display("fabric reset %0d cycles into a crossing: command %s", k,
+                     status[3] ? "executed" : "dropped");
+        end
+
+        // SAVE crossing cut by a fabric reset is sent at most once
+        for (int k = 0; k < 4; k++) begin
+            load_case("light");
+            agent.begin_save();
+            reg_write(REG_COMMAND, COMMAND_SAVE);
+            wait_fabric(2 * k);
+            fabric_reset_then_access(4);
+            wait_core(3000);
+            wait_phase(PHASE_IDLE, 2000);
+            $display("fabric reset %0d cycles into a SAVE crossing: %s", 2 * k,
+                     agent.save_done ? "saved" : "dropped");
+            if (agent.save_active && agent.incoming_count != 0)
+                fail("save stopped part way");
+            agent.save_active = 0;
+        end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: minimum reset lengths (random start, crossings)
+    // ----------------------------------------------------------------
+
+    task automatic test_reset_length();
+        logic [31:0] status;
+        int start;
+
+        for (int round = 0; round < 3; round++) begin
+
+            // Random point in a save
+            load_case("light");
+            agent.begin_save();
+            reg_write(REG_COMMAND, COMMAND_SAVE);
+            wait_core($urandom_range(1500));
+            case (round)
+                0: begin
+                    l2.miss_queue.push_back($urandom_range(1023));
+                    core_reset(16, 0.01 * $urandom_range(99), 0.01 * $urandom_range(99));
+                end
+                1: fabric_reset_then_access(4);
+                default: begin
+                    fork
+                        core_reset(16, 0.01 * $urandom_range(99), 0.01 * $urandom_range(99));
+                        fabric_reset_then_access(4);
+                    join
+                end
+            endcase
+
+            // Access in the first cycle after the core reset ends
+            if (round != 1) begin
+                l2.miss_queue.push_back($urandom_range(1023));
+                start = l2.answers_total;
+                wait_core(20);
+                if (l2.answers_total == start)
+                    fail("miss offered at the end of the core reset got no answer");
+                wait_flush_done();
+            end else begin
+                wait (agent.save_done || cycle > 400000);
+                wait_phase(PHASE_IDLE, 2000);
+                check_save(0);
+            end
+            agent.save_active = 0;
+            reg_write(REG_IRQ_STATUS, 32'hF);
+            reg_write(REG_IRQ_ENABLE, 32'h1);
+        end
+
+        // Core reset in each cycle of a command crossing
+        for (int k = 0; k < 10; k++) begin
+            reg_write(REG_COMMAND, COMMAND_RELEASE);
+            wait_core(k);
+            core_reset(16, 0.5, 0.5);
+            wait_flush_done();
+            settle();
+            read_status(status);
+            if (status[4])
+                fail($sformatf("STATUS.pending set after a core reset, offset %0d", k));
+            expect_irq_bit(IRQ_CORE_RESET, 1, "core_reset");
+            reg_write(REG_IRQ_STATUS, 32'hF);
+        end
+
+        // Healthy afterwards
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        wait_done(2000);
+        load_case("light");
+        run_save(0);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: single and double errors (case 3)
+    // ----------------------------------------------------------------
+
+    task automatic test_ecc();
+        int corrected_base;
+        int uncorrect_base;
+        int corrected;
+        int uncorrect;
+        logic [31:0] status;
+
+        read_counter(REG_CORRECTED, corrected_base);
+        read_counter(REG_UNCORRECT, uncorrect_base);
+
+        // Single errors in image and refill words, double errors in refills
+        load_restore_case("light");
+        agent.image_single_percent = 10;
+        agent.refill_single_percent = 5;
+        agent.refill_double_percent = 3;
+        run_restore(1);
+        agent.image_single_percent = 0;
+        agent.refill_single_percent = 0;
+        agent.refill_double_percent = 0;
+        settle();
+        read_counter(REG_CORRECTED, corrected);
+        read_counter(REG_UNCORRECT, uncorrect);
+        if (corrected - corrected_base != agent.injected_single)
+            fail($sformatf("CORRECTED rose by %0d for %0d single errors",
+                           corrected - corrected_base, agent.injected_single));
+        if (uncorrect - uncorrect_base != agent.injected_double)
+            fail($sformatf("UNCORRECT rose by %0d for %0d double errors",
+                           uncorrect - uncorrect_base, agent.injected_double));
+        expect_irq_bit(IRQ_ECC, agent.injected_double != 0, "ecc_error");
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Double error in an image word: scrub
+        load_restore_case("sparse");
+        agent.image_double_word = 40 + $urandom_range(400);
+        start_restore();
+        wait_done(200000);
+        agent.image_double_word = -1;
+        for (int s = 0; s < 1024; s++)
+            if (l2.tag_array[s] != '0)
+                fail($sformatf("tag beat %0d not scrubbed", s));
+        for (int b = 0; b < 32; b++)
+            if (l2.replacement_array[b] != '0)
+                fail($sformatf("replacement beat %0d not scrubbed", b));
+        for (int b = 0; b < 256; b++)
+            if (l2.tlb_array[b] != '0)
+                fail($sformatf("TLB beat %0d not scrubbed", b));
+        for (int b = 0; b < BEATS; b++)
+            if (l2.beat_writes[b] == 0)
+                fail($sformatf("beat %0d never written in the scrub", b));
+        if (agent.refill_requests != 0)
+            fail("refills after an uncorrectable image word");
+        settle();
+        read_status(status);
+        if (!status[5] || !status[3] || status[26:16] != 11'd1024)
+            fail($sformatf("STATUS %08h after an uncorrectable image word", status));
+        expect_irq_bit(IRQ_ECC, 1, "ecc_error");
+        read_counter(REG_UNCORRECT, uncorrect);
+        if (uncorrect - uncorrect_base != agent.injected_double)
+            fail("UNCORRECT missed the image word");
+        l2.expect_restored = 1;
+        for (int i = 0; i < 8; i++)
+            l2.miss_queue.push_back($urandom_range(1023));
+        wait_core(40);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: registers, IRQ and commands
+    // ----------------------------------------------------------------
+
+    task automatic test_registers();
+        logic [31:0] status;
+        int misses;
+
+        // Map
+        reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5352_4501, "ID");
+        reg_write(REG_ID, 32'h0);
+        reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5352_4501, "ID after a write");
+        reg_expect(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "COMMAND");
+        reg_expect(8'h30, 32'hFFFF_FFFF, 32'h0, "unmapped 0x30");
+        reg_expect(8'hFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFC");
+        reg_write(8'h30, 32'hFFFF_FFFF);
+        reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+        reg_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "IRQ_ENABLE");
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        reg_expect(REG_STATUS, 32'h07FF_003F, 32'h0, "STATUS after reset");
+        reg_expect(REG_CORRECTED, 32'hFFFF_FFFF, 32'h0, "CORRECTED");
+        reg_expect(REG_UNCORRECT, 32'hFFFF_FFFF, 32'h0, "UNCORRECT");
+
+        // Misses while every set waits
+        for (int i = 0; i < 5; i++)
+            l2.miss_queue.push_back($urandom_range(1023));
+        wait_core(40);
+        settle();
+        read_counter(REG_MISSES, misses);
+        if (misses != l2.misses_accepted)
+            fail($sformatf("MISSES is %0d for %0d misses", misses, l2.misses_accepted));
+
+        // Ignored command values
+        reg_write(REG_COMMAND, 32'h3);
+        reg_write(REG_COMMAND, 32'h0);
+        wait_fabric(40);
+        reg_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after ignored commands");
+        reg_expect(REG_STATUS, 32'h0000_0017, 32'h0, "STATUS after ignored commands");
+
+        // RELEASE with the interrupt masked, then enabled, then cleared
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        wait_fabric(60);
+        if (ahb_irq)
+            fail("ahb_irq high with IRQ_ENABLE zero");
+        reg_expect(REG_IRQ_STATUS, 32'hF, 32'h1, "IRQ_STATUS after RELEASE");
+        reg_expect(REG_STATUS, 32'h07FF_003F, {5'd0, 11'd1024, 10'd0, 6'b001000},
+                   "STATUS after RELEASE");
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        wait_fabric(2);
+        if (!ahb_irq)
+            fail("ahb_irq low with done set and enabled");
+        reg_write(REG_IRQ_STATUS, 32'h1);
+        wait_fabric(2);
+        if (ahb_irq)
+            fail("ahb_irq high after the W1C");
+        l2.expect_restored = 1;
+        for (int i = 0; i < 6; i++)
+            l2.miss_queue.push_back($urandom_range(1023));
+        wait_core(40);
+        l2.expect_restored = 0;
+
+        // COMMAND while one is crossing, then rejected during the save
+        load_case("light");
+        agent.begin_save();
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        reg_write(REG_COMMAND, COMMAND_SAVE);
+        reg_write(REG_COMMAND, COMMAND_RESTORE);
+        if (ahb.last_waits == 0)
+            fail("COMMAND during pending completed without wait states");
+        wait_fabric(20);
+        reg_expect(REG_IRQ_STATUS, 32'hF, 32'h4, "IRQ_STATUS.rejected during the save");
+        reg_write(REG_IRQ_STATUS, 32'h4);
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        wait_fabric(20);
+        reg_expect(REG_IRQ_STATUS, 32'hF, 32'h4, "IRQ_STATUS.rejected for RELEASE in the save");
+        reg_write(REG_IRQ_STATUS, 32'h4);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        wait_done(60000);
+        check_save(1);
+        reg_expect(REG_STATUS, 32'h0000_0008, 32'h0, "STATUS.all_restored after a rejected RELEASE");
+        reg_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing");
+    endtask
+
+    // ----------------------------------------------------------------
+    // Sequence
+    // ----------------------------------------------------------------
+
+    initial begin
+        errors = 0;
+        cycle = 0;
+        judge = 0;
+        reset_reached = 0;
+        edges_since_assert = 0;
+        edges_since_release = 0;
+        rst_core_n = 1'b0;
+        rst_fabric_n = 1'b0;
+        #0.01;
+        agent.load_columns("tests/cases/hsiao.hex");
+        check_hsiao_samples();
+        $display("test %s, seed %0d, period %0.3f ns, lanes %0d", test, seed, period_ns, LANES);
+        power_on();
+
+        case (test)
+            "workload":     test_workload();
+            "sparse":       test_sparse();
+            "backpressure": test_backpressure();
+            "random":       test_random();
+            "promotion":    test_promotion();
+            "core_reset":   test_core_reset();
+            "reset_edges":  test_reset_edges();
+            "fabric_reset": test_fabric_reset();
+            "reset_length": test_reset_length();
+            "ecc":          test_ecc();
+            "registers":    test_registers();
+            default:        fail({"unknown test ", test});
+        endcase
+
+        wait_core(20);
+        finish_run();
+    end
+
+endmodule
