@@ -77,7 +77,11 @@ package rumur for `make model`.
 | `make model`       | the Murphi models of the restore protocol (outside CI)                     |
 
 CI runs `.ci/run`, which installs missing Debian packages and calls
-`make ci`. It takes about 35 minutes on 15 cores, over the 20 minutes aimed
-at, because placement of 112,000 cells takes about 19 minutes.
+`make ci`. A trial from a fresh clone of commit 76db1dd with an empty HOME
+passed in about 40 minutes on 15 cores, over the 20 minutes aimed at,
+because placement of 116,000 cells takes about 23 minutes. In that trial
+the bench passed 4 of its 11 runs (listed as open), and the early sign-off
+run, the floorplan check (60 items) and the scan shift simulation of all 8
+chains passed.
 
 Build results go to `build/`, which is not committed.
