@@ -27,6 +27,20 @@ tee -file $report_dir/4_groute_overflow.rpt {
 }
 
 # ----------------------------------------------------------------
+# Timing repair on routed parasitics
+# ----------------------------------------------------------------
+
+# Global-route parasitics see detours that placement estimates missed,
+# so setup and hold are repaired once more and the moved cells rerouted.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------
 
