@@ -16,9 +16,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 5.4   -offset 0.300 -spacing 0.072
+add_pdn_stripe -grid core -layer M5 -width 0.12  -pitch 2.7   -offset 0.300 -spacing 0.072
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8  -offset 0.513 -spacing 0.096
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8  -offset 2.0   -spacing 0.128
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4   -offset 2.0   -spacing 0.128
 add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6  -offset 4.0   -spacing 0.4
 add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6  -offset 4.0   -spacing 0.4
 
