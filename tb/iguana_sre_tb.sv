@@ -268,9 +268,10 @@ module iguana_sre_tb;
     // Reset windows
     // ----------------------------------------------------------------
 
-    // The engine takes rst_core_n through three flip-flops, so its logic is
-    // in reset from the fourth edge after assertion to the fourth edge after
-    // release, and its ready outputs one cycle longer on each side.
+    // The engine takes rst_core_n through three flip-flops. The bench allows
+    // one more edge for the pin register on assertion: ready outputs must be
+    // low from the fifth edge after assertion and valid outputs from the
+    // sixth, and both until the fourth edge after release.
 
     logic sampled_ready [3];
     logic sampled_valid [3];
@@ -293,11 +294,11 @@ module iguana_sre_tb;
         if (!rst_core_n) begin
             edges_since_assert <= edges_since_assert + 1;
             edges_since_release <= 0;
-            if (edges_since_assert + 1 >= 4)
-                reset_reached <= 1'b1;
-            if (edges_since_assert + 1 >= 4)
-                check_ready_low("in reset");
             if (edges_since_assert + 1 >= 5)
+                reset_reached <= 1'b1;
+            if (edges_since_assert + 1 >= 5)
+                check_ready_low("in reset");
+            if (edges_since_assert + 1 >= 6)
                 check_valid_low("in reset");
         end else begin
             edges_since_assert <= 0;
@@ -417,9 +418,16 @@ module iguana_sre_tb;
     endtask
 
     task automatic wait_flush_done();
+        int start = cycle;
+        while (agent.flush_expected || agent.flush_pending) begin
+            @(posedge clk_core);
+            if (cycle - start > 20000) begin
+                fail("no FLUSH_REQ and FLUSH_ACK after the core reset");
+                break;
+            end
+        end
+        settle();
         wait_phase(PHASE_IDLE, 3000);
-        if (agent.flush_expected)
-            fail("no FLUSH_REQ after the core reset");
     endtask
 
     task automatic power_on();
@@ -626,54 +634,66 @@ module iguana_sre_tb;
     // Latency
     // ----------------------------------------------------------------
 
-    // A bound counts only for beats that no earlier word delayed: the port
-    // was idle in the cycle before, or the word follows a counted word of
-    // the same beat.
+    // A bound counts only for beats that met an empty ring. The bench takes
+    // the ring as empty when the port in front of the beat's path was never
+    // busy for more than two cycles in a row from nine cycles before the
+    // beat's acceptance to the cycle before its result, so no word queued.
 
     int save_latency_worst = -1;
     int restore_latency_worst = -1;
     int save_latency_count;
     int restore_latency_count;
 
-    function automatic void measure_save_latency();
-        bit counted [4096];
-        for (int w = 0; w < agent.saved_count; w++) begin
-            int valid_cycle = agent.image_word_valid_cycle[w];
-            counted[w] = valid_cycle > 0 && agent.east_idle[valid_cycle - 1];
-            if (w > 0 && counted[w - 1] && agent.word_continues_tx[w] &&
-                agent.image_word_valid_cycle[w - 1] == valid_cycle - 1)
-                counted[w] = 1;
+    function automatic bit east_quiet(input int first, input int last);
+        int busy = 0;
+        for (int c = (first < 0 ? 0 : first); c <= last; c++) begin
+            busy = agent.east_idle[c] ? 0 : busy + 1;
+            if (busy > 2)
+                return 0;
         end
+        return 1;
+    endfunction
+
+    function automatic bit west_quiet(input int first, input int last);
+        int busy = 0;
+        for (int c = (first < 0 ? 0 : first); c <= last; c++) begin
+            busy = l2.west_idle[c] ? 0 : busy + 1;
+            if (busy > 2)
+                return 0;
+        end
+        return 1;
+    endfunction
+
+    function automatic void measure_save_latency();
         for (int b = 0; b < BEATS; b++) begin
             int w = agent.beat_word_tx[b];
-            if (counted[w]) begin
-                int latency = agent.image_word_valid_cycle[w] - l2.beat_accept_cycle[b];
-                save_latency_count++;
-                if (latency > save_latency_worst)
-                    save_latency_worst = latency;
-                if (latency > 10)
-                    fail($sformatf("save latency of beat %0d is %0d cycles", b, latency));
-            end
+            int accepted = l2.beat_accept_cycle[b];
+            int valid_cycle = agent.image_word_valid_cycle[w];
+            int latency = valid_cycle - accepted;
+            if (!east_quiet(accepted - 9, valid_cycle - 1))
+                continue;
+            save_latency_count++;
+            if (latency > save_latency_worst)
+                save_latency_worst = latency;
+            if (latency > 10)
+                fail($sformatf("save latency of beat %0d is %0d cycles (accepted %0d, word %0d valid %0d)",
+                               b, latency, accepted, w, valid_cycle));
         end
     endfunction
 
     function automatic void measure_restore_latency();
-        bit counted [BEATS];
         for (int b = 0; b < BEATS; b++) begin
             int valid_cycle = l2.beat_write_valid_cycle[b];
-            int latency;
-            counted[b] = valid_cycle > 0 && l2.west_idle[valid_cycle - 1];
-            if (b > 0 && counted[b - 1] && l2.beat_write_valid_cycle[b - 1] == valid_cycle - 1 &&
-                agent.beat_word_rx[b] - agent.beat_word_rx[b - 1] <= 1)
-                counted[b] = 1;
-            if (!counted[b])
+            int accepted = agent.rx_accept_cycle[agent.beat_word_rx[b]];
+            int latency = valid_cycle - accepted;
+            if (valid_cycle < 0 || !west_quiet(accepted - 9, valid_cycle - 1))
                 continue;
-            latency = valid_cycle - agent.rx_accept_cycle[agent.beat_word_rx[b]];
             restore_latency_count++;
             if (latency > restore_latency_worst)
                 restore_latency_worst = latency;
             if (latency > 10)
-                fail($sformatf("restore latency of beat %0d is %0d cycles", b, latency));
+                fail($sformatf("restore latency of beat %0d is %0d cycles (accepted %0d, write valid %0d)",
+                               b, latency, accepted, valid_cycle));
         end
     endfunction
 
@@ -953,7 +973,10 @@ module iguana_sre_tb;
         agent.refill_delay_max = 900;
         load_restore_case("light");
         start_restore();
-        wait (agent.outstanding_halves >= 400);
+        // At most 64 refills are in flight (one a line-buffer line). The
+        // light case's walk issues about one refill in 23 cycles, so with
+        // delays of 400 to 900 cycles about 25 refills are in flight.
+        wait (agent.outstanding_halves >= 48);
         $display("core reset with %0d refill halves in flight", agent.outstanding_halves);
         @(posedge clk_core);
         #(period_ns * 0.3);
@@ -1314,7 +1337,9 @@ module iguana_sre_tb;
         reg_write(REG_IRQ_ENABLE, 32'h1);
         wait_done(60000);
         check_save(1);
-        reg_expect(REG_STATUS, 32'h0000_0008, 32'h0, "STATUS.all_restored after a rejected RELEASE");
+        // The earlier RELEASE made every set restored; neither the save nor
+        // the rejected RELEASE changes the set map.
+        reg_expect(REG_STATUS, 32'h0000_0008, 32'h8, "STATUS.all_restored after a save and a rejected RELEASE");
         reg_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing");
     endtask
 

@@ -204,7 +204,7 @@ module sre_tb_agent (
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20)
-            $display("error: agent cycle %0d: %s", cycle, text);
+            $display("error: agent cycle %0d: %s (reset noted at %0d, save %0b)", cycle, text, flush_reset_cycle, save_active);
     endfunction
 
     // ----------------------------------------------------------------
@@ -619,6 +619,7 @@ module sre_tb_agent (
     int  rx_word_index;
     bit  rx_is_image;
     int  rx_gap;
+    int  paced_starts;
 
     task automatic present(input logic [287:0] data, input logic [2:0] kind,
                            input logic [15:0] address, input logic [7:0] tag,
@@ -676,8 +677,13 @@ module sre_tb_agent (
                 rx_is_image = 1;
                 rx_word_index = image_pointer;
                 image_pointer++;
-                if (pace_images)
-                    rx_gap = starts + 1;
+                // A word that ends inside a beat is followed at once, since
+                // the beat cannot be written before its second word.
+                paced_starts += starts;
+                if (pace_images && rx_parse.lanes == 0) begin
+                    rx_gap = paced_starts + 1;
+                    paced_starts = 0;
+                end
                 return;
             end
             image_sending = 0;
@@ -744,6 +750,7 @@ module sre_tb_agent (
         injected_single = 0;
         injected_double = 0;
         rx_gap = 0;
+        paced_starts = 0;
         for (int i = 0; i < 256; i++)
             tag_busy[i] = 0;
     end

@@ -147,6 +147,7 @@ module sre_tb_l2 (
     int  read_due [$];
     bit  request_waiting;
     bit  rd_is_image;
+    bit  rd_junk;
     int  rd_beat;
 
     task automatic take_request();
@@ -235,7 +236,8 @@ module sre_tb_l2 (
 
         // First valid cycle of each image write
         if (sampled_west_req_valid && sampled_west_req_write && !request_waiting && sampled_west_req_array != 2'd3) begin
-            int beat = beat_number(int'(sampled_west_req_array), int'(sampled_west_req_index));
+            automatic int beat = beat_number(int'(sampled_west_req_array),
+                                             int'(sampled_west_req_index));
             if (beat < BEATS && beat_write_valid_cycle[beat] < 0)
                 beat_write_valid_cycle[beat] = cycle;
         end
@@ -250,6 +252,10 @@ module sre_tb_l2 (
             west_rd_valid <= rd_stress;
             west_rd_data <= '1;
             rd_is_image = 0;
+            rd_junk = rd_stress;
+        end else if (rd_junk) begin
+            west_rd_valid <= 1'b0;
+            rd_junk = 0;
         end else begin
             if (sampled_west_req_valid && west_req_ready)
                 take_request();
@@ -328,7 +334,7 @@ module sre_tb_l2 (
 
         // Acceptance
         if (west_miss_valid && sampled_west_miss_ready) begin
-            int set = int'(west_miss_set);
+            automatic int set = int'(west_miss_set);
             misses_accepted++;
             if (rst_core_n) begin
                 answer_due.push_back(cycle + 3);
@@ -363,6 +369,7 @@ module sre_tb_l2 (
         west_miss_valid = 1'b0;
         west_miss_set = '0;
         request_waiting = 0;
+        rd_junk = 0;
         data_writes = 0;
         image_writes = 0;
         tag_reads = 0;
