@@ -122,7 +122,7 @@ endif
 # ----------------------------------------------------------------
 
 SIGNOFF_RUN := $(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) -D build=$(BUILD)
-CI_CHECKS   ?= lock,design,bench
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench early early-placed check-cells check-cells-final xprop model
 bench:

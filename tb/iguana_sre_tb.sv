@@ -872,7 +872,9 @@ module iguana_sre_tb;
         agent.refill_delay_max = 200;
         read_counter(REG_PROMOTIONS, promotions_base);
 
-        // Image phase: one set ten times, then ten more sets for a full queue
+        // Image phase: one set ten times, six more sets, a second miss to each
+        // of those six while the queue is not full, then four more sets for a
+        // full queue
         set = 300 + $urandom_range(100);
         while (image_lane(set, 0)[31:30] == 0 && image_lane(set, 1)[31:30] == 0)
             set++;
@@ -894,7 +896,11 @@ module iguana_sre_tb;
         wait (agent.restore_request_seen);
         for (int i = 0; i < 10; i++)
             l2.miss_queue.push_back(promoted[0]);
-        for (int i = 1; i < 11; i++)
+        for (int i = 1; i < 7; i++)
+            l2.miss_queue.push_back(promoted[i]);
+        for (int i = 1; i < 7; i++)
+            l2.miss_queue.push_back(promoted[i]);
+        for (int i = 7; i < 11; i++)
             l2.miss_queue.push_back(promoted[i]);
         wait_phase(PHASE_REFILL, 5000);
         settle();
@@ -1203,12 +1209,22 @@ module iguana_sre_tb;
         read_counter(REG_CORRECTED, corrected_base);
         read_counter(REG_UNCORRECT, uncorrect_base);
 
-        // Single errors in image and refill words, double errors in refills
+        // Single errors in image and refill words, double errors in refills.
+        // Long refill delays keep the refill table full (16 sets, about 30
+        // refills of the light case), so that errors land in the upper
+        // line-buffer slots as well.
         load_restore_case("light");
         agent.image_single_percent = 10;
         agent.refill_single_percent = 5;
         agent.refill_double_percent = 3;
+        agent.refill_delay_min = 1000;
+        agent.refill_delay_max = 1600;
+        agent.peak_halves = 0;
         run_restore(1);
+        agent.refill_delay_min = 1;
+        agent.refill_delay_max = 24;
+        if (agent.peak_halves < 60)
+            fail($sformatf("at most %0d refill halves in flight; the run needs 60", agent.peak_halves));
         agent.image_single_percent = 0;
         agent.refill_single_percent = 0;
         agent.refill_double_percent = 0;

@@ -102,6 +102,7 @@ module sre_tb_agent (
     logic [1:0]   grant [LINES];
     int           refill_set_order [$];
     int           outstanding_halves;
+    int           peak_halves;
 
     bit           flush_expected;
     int           flush_reset_cycle;
@@ -599,6 +600,8 @@ module sre_tb_agent (
                                   $urandom_range(refill_delay_max - refill_delay_min));
         end
         outstanding_halves += 2;
+        if (outstanding_halves > peak_halves)
+            peak_halves = outstanding_halves;
     endtask
 
     // ----------------------------------------------------------------
@@ -746,6 +749,7 @@ module sre_tb_agent (
         tx_waiting = 0;
         presented_cycle = 0;
         outstanding_halves = 0;
+        peak_halves = 0;
         flush_requests = 0;
         injected_single = 0;
         injected_double = 0;
