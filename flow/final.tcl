@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 set ::clock_tree_built 1
-set stage_input $::env(PNR_DIR)/4_route.odb
+set stage_input $::env(PNR_DIR)/5_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-write_db      $pnr_dir/5_final.odb
+write_db      $pnr_dir/6_final.odb
 write_db      $pnr_dir/final.odb
 write_def     $pnr_dir/final.def
 write_verilog -remove_cells [list $tap_master {*}$filler_masters] $pnr_dir/final.v
@@ -32,9 +32,9 @@ foreach corner $corners {
 # Reports
 # ----------------------------------------------------------------
 
-set stage_name 5_final
+set stage_name 6_final
 source $flow_dir/report.tcl
-tee -file $report_dir/5_final.rpt -append {report_clock_skew}
+tee -file $report_dir/6_final.rpt -append {report_clock_skew}
 
 # Static drop at SS with the default switching activity, the macros at
 # the specification's power. The workload's activity is sign-off's, so
@@ -46,5 +46,5 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net {VDD VSS} {
-  tee -file $report_dir/5_final.rpt -append [list analyze_power_grid -net $net -corner slow]
+  tee -file $report_dir/6_final.rpt -append [list analyze_power_grid -net $net -corner slow]
 }

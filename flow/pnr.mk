@@ -37,49 +37,80 @@ FLOW_SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/ig
 # Stages
 # ----------------------------------------------------------------
 
-# One OpenROAD session a stage, with its log and run time in logs/
-define openroad_stage
-	@mkdir -p $(PNR_DIR)/logs
-	@start=$$(date +%s); \
-	$(OPENROAD) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/run_times.txt
-endef
+# One OpenROAD session a stage, with its log and run time in logs/.
+# A stage reruns when the hash of its inputs changes, not their dates,
+# so that a checkout laid anew keeps the databases of the build folder.
+# Each stage counts the stamp of the stage before it as an input, so a
+# change reruns every later stage as well. The Makefile defines
+# run_stage and input_hash.
+openroad_command = mkdir -p $(PNR_DIR)/logs && start=$$(date +%s) && \
+  { $(OPENROAD) -no_init -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; } && \
+  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/run_times.txt
 
-.PHONY: floorplan place cts groute route final gds handoff check-floorplan scan-sim layout-picture
+STAMP_DIR := $(PNR_DIR)/stamps
 
-floorplan: $(PNR_DIR)/1_floorplan.odb
-place:     $(PNR_DIR)/2_place.odb
-cts:       $(PNR_DIR)/3_cts.odb
-groute:    $(PNR_DIR)/4_groute.odb
-route:     $(PNR_DIR)/4_route.odb
-final:     $(PNR_DIR)/final.odb
-gds:       $(PNR_DIR)/final.gds
+FLOORPLAN_INPUTS   := $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_replace.tcl \
+                      flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SETTINGS := $(PLATFORM_DIR)
+FLOORPLAN_STAMP    := $(STAMP_DIR)/1_floorplan.sha256
+FLOORPLAN_OUTPUT   := $(PNR_DIR)/1_floorplan.odb
+FLOORPLAN_COMMAND   = $(call openroad_command,floorplan,1_floorplan)
 
-# Each stage also reruns when the settings, the cell list or, from
-# placement on, the constraints change.
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl
-	$(call openroad_stage,floorplan,1_floorplan)
+PLACE_INPUTS       := $(FLOORPLAN_STAMP) $(FLOW_SDC_FILES) flow/place.tcl flow/scan_stitch.tcl
+PLACE_STAMP        := $(STAMP_DIR)/2_place.sha256
+PLACE_OUTPUT       := $(PNR_DIR)/2_place.odb
+PLACE_COMMAND       = $(call openroad_command,place,2_place)
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_SDC_FILES) flow/place.tcl flow/scan_stitch.tcl
-	$(call openroad_stage,place,2_place)
+CTS_INPUTS         := $(PLACE_STAMP) flow/cts.tcl
+CTS_STAMP          := $(STAMP_DIR)/3_cts.sha256
+CTS_OUTPUT         := $(PNR_DIR)/3_cts.odb
+CTS_COMMAND         = $(call openroad_command,cts,3_cts)
 
-$(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan/chains.txt: $(PNR_DIR)/2_place.odb ;
+GROUTE_INPUTS      := $(CTS_STAMP) flow/groute.tcl
+GROUTE_STAMP       := $(STAMP_DIR)/4_groute.sha256
+GROUTE_OUTPUT      := $(PNR_DIR)/4_groute.odb
+GROUTE_COMMAND      = $(call openroad_command,groute,4_groute)
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl
-	$(call openroad_stage,cts,3_cts)
+ROUTE_INPUTS       := $(GROUTE_STAMP) flow/route.tcl
+ROUTE_STAMP        := $(STAMP_DIR)/4_route.sha256
+ROUTE_OUTPUT       := $(PNR_DIR)/4_route.odb
+ROUTE_COMMAND       = $(call openroad_command,route,4_route)
 
-$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_cts.odb flow/groute.tcl
-	$(call openroad_stage,groute,4_groute)
+ECO_INPUTS         := $(ROUTE_STAMP) flow/eco.tcl
+ECO_STAMP          := $(STAMP_DIR)/5_eco.sha256
+ECO_OUTPUT         := $(PNR_DIR)/5_eco.odb
+ECO_COMMAND         = $(call openroad_command,eco,5_eco)
 
-$(PNR_DIR)/4_route.odb: $(PNR_DIR)/4_groute.odb flow/route.tcl
-	$(call openroad_stage,route,4_route)
+FINAL_INPUTS       := $(ECO_STAMP) flow/final.tcl
+FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
+FINAL_OUTPUT       := $(PNR_DIR)/final.odb
+FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/4_route.odb flow/final.tcl
-	$(call openroad_stage,final,5_final)
+.PHONY: floorplan place cts groute route eco final gds handoff check-floorplan scan-sim layout-picture
 
-$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
+floorplan: synth cells
+	$(call run_stage,FLOORPLAN,floorplan)
+place: floorplan
+	$(call run_stage,PLACE,place)
+cts: place
+	$(call run_stage,CTS,cts)
+groute: cts
+	$(call run_stage,GROUTE,groute)
+route: groute
+	$(call run_stage,ROUTE,route)
+eco: route
+	$(call run_stage,ECO,eco)
+final: eco
+	$(call run_stage,FINAL,final)
+
+# Prints the input hash of a stage, for example make stage-hash-CTS
+stage-hash-%:
+	@$(call input_hash,$*)
+
+# Files written by a stage; the stage target brings them up to date.
+$(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/scan/chains.txt: place ;
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc $(PNR_DIR)/final.spef: final ;
 
 # ----------------------------------------------------------------
 # GDS
@@ -93,35 +124,42 @@ $(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(PNR_DIR)
 
 # The fakeram macros have no layout, so their cells stay empty.
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(PNR_DIR)/klayout.lyt
-	@mkdir -p $(PNR_DIR)/logs
-	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
-	  -rd design_name=iguana_sre -rd in_def=$< -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(PNR_DIR)/klayout.lyt -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/6_gds.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+GDS_INPUTS   := $(FINAL_STAMP) $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS)
+GDS_STAMP    := $(STAMP_DIR)/7_gds.sha256
+GDS_OUTPUT   := $(PNR_DIR)/final.gds
+GDS_COMMAND   = mkdir -p $(PNR_DIR)/logs && \
+  { GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
+      -rd design_name=iguana_sre -rd in_def=$(PNR_DIR)/final.def -rd in_files="$(CELL_GDS)" \
+      -rd seal_file="" -rd layer_map="" -rd tech_file=$(PNR_DIR)/klayout.lyt -rd out_file=$(GDS_OUTPUT) \
+      -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/logs/7_gds.log 2>&1 \
+    || { tail -n 20 $(PNR_DIR)/logs/7_gds.log; rm -f $(GDS_OUTPUT); exit 1; }; }
+
+gds: final $(PNR_DIR)/klayout.lyt
+	$(call run_stage,GDS,gds)
 
 # ----------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------
 
 # Each timing view is written in a session with its corner alone.
-HANDOFF_VIEWS := $(PNR_DIR)/handoff/iguana_sre_slow.lib $(PNR_DIR)/handoff/iguana_sre_fast.lib
+HANDOFF_INPUTS   := $(GDS_STAMP) flow/handoff.tcl
+HANDOFF_STAMP    := $(STAMP_DIR)/8_handoff.sha256
+HANDOFF_OUTPUT   := $(PNR_DIR)/handoff/iguana_sre.gds
+HANDOFF_COMMAND   = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/handoff && \
+  for corner in slow fast; do \
+    TIMING_CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff.tcl > $(PNR_DIR)/logs/8_handoff_$$corner.log 2>&1 \
+      || { tail -n 40 $(PNR_DIR)/logs/8_handoff_$$corner.log; exit 1; }; \
+  done && cp $(GDS_OUTPUT) $(HANDOFF_OUTPUT)
 
-handoff: $(HANDOFF_VIEWS) $(PNR_DIR)/final.gds
-	cp $(PNR_DIR)/final.gds $(PNR_DIR)/handoff/iguana_sre.gds
-
-$(PNR_DIR)/handoff/iguana_sre_%.lib: $(PNR_DIR)/final.odb flow/handoff.tcl
-	@mkdir -p $(PNR_DIR)/logs
-	TIMING_CORNER=$* $(OPENROAD) -no_init -exit flow/handoff.tcl > $(PNR_DIR)/logs/7_handoff_$*.log 2>&1 \
-	  || { tail -n 40 $(PNR_DIR)/logs/7_handoff_$*.log; exit 1; }
+handoff: gds
+	$(call run_stage,HANDOFF,handoff)
 
 # ----------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------
 
 # CHECK_DB and FLOW_SETTINGS choose another database or settings file.
-check-floorplan: $(PNR_DIR)/2_place.odb
+check-floorplan: place
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The shift runs on the placed netlist in CI and on final.v for
