@@ -138,16 +138,7 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_fabric_n is timed as HRESETn in clk_fabric and reaches clk_core
 # only through a synchroniser, so that path is bounded to one core period.
-# The AHB-Lite budget of 1,000 ps belongs to the clk_fabric paths: the
-# synchroniser takes the pin at any time, so the bound counts from the
-# pin, launched by a zero delay against clk_core, and the clk_fabric
-# launch is not timed into clk_core.
-set_input_delay -clock clk_core 0 [get_ports rst_fabric_n] -add_delay
-set_false_path -setup -from [get_clocks clk_fabric] -through [get_ports rst_fabric_n] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_fabric_n] -to [get_clocks clk_core]
-# The clk_core launch exists only for that bound, so it is not timed
-# into the clk_fabric flip-flops, which the AHB-Lite budget covers.
-set_false_path -from [get_clocks clk_core] -through [get_ports rst_fabric_n] -to [get_clocks clk_fabric]
 # The clk_core synchroniser takes rst_fabric_n at any time, so that path
 # has no hold check.
 set_false_path -hold -from [get_ports rst_fabric_n] -to [get_clocks clk_core]

@@ -87,7 +87,7 @@ FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
 FINAL_OUTPUT       := $(PNR_DIR)/final.odb
 FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-.PHONY: floorplan place cts groute route eco final gds handoff check-floorplan scan-sim layout-picture
+.PHONY: floorplan place cts groute route eco final gds handoff check-floorplan scan-sim layout-picture congestion-map
 
 floorplan: synth cells
 	$(call run_stage,FLOORPLAN,floorplan)
@@ -168,6 +168,19 @@ SCAN_NETLIST ?= $(PNR_DIR)/2_place.v
 
 scan-sim: $(SCAN_NETLIST) $(PNR_DIR)/scan/chains.txt
 	tests/scan/run_shift.sh $(SCAN_NETLIST) $(PNR_DIR)/scan/chains.txt $(PNR_DIR)/scan "$(CELL_LIBS)"
+
+# ----------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------
+
+# The heat map is filled only in the GUI build, so OpenROAD runs with an
+# offscreen display. The picture is drawn without the GUI.
+congestion-map: groute
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init flow/congestion_map.tcl \
+	  > $(PNR_DIR)/logs/4_groute_congestion.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/4_groute_congestion.log; exit 1; }
+	$(PYTHON_EXE) flow/congestion_map.py $(PNR_DIR)/reports/4_groute_congestion.csv \
+	  $(PNR_DIR)/iguana_sre_congestion.png | tee $(PNR_DIR)/reports/4_groute_congestion_summary.rpt
 
 # ----------------------------------------------------------------
 # Layout pictures

@@ -4,6 +4,9 @@
 
 include = "signoff/iguana_sre.limits.toml"
 design  = "design.json"
+# The block has about 130,000 cells after routing, over twice the size
+# that the tools' default time-outs are set for.
+patience = 4
 
 # make passes its own build folder with -D build=...
 [vars]
