@@ -160,3 +160,19 @@ name    = "slvt_share"
 build   = "cp tests/cases/cell_report_slvt.v build/iguana_sre/synth/iguana_sre.v"
 command = "make check-cells"
 says    = "over the 25% limit"
+
+# ----------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "python3 tests/faults/break_scan_chain.py build/iguana_sre/2_place.v build/iguana_sre/scan/chains.txt"
+command = "make scan-sim"
+says    = "7 passed, 1 failed"
+
+[[fault]]
+name    = "broken_floorplan"
+build   = "PNR_DIR=build/iguana_sre openroad -no_init -exit tests/cases/floorplan_broken.tcl"
+command = "CHECK_DB=build/iguana_sre/cases/floorplan_broken.odb make check-floorplan"
+says    = "FAIL  "
