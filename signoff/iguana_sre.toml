@@ -89,6 +89,30 @@ from   = ["u_handshake.status_hold", "u_handshake.event_hold"]
 reason = "status and events held while their request is high, loaded in clk_fabric on the synchronised request"
 
 # ----------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
+reason = "no register has bits 27, 29 or 31 (ID is 0x5352_4501, STATUS ends at bit 26, reserved bits read as zero), and hresp is always OKAY (interface specification, sections 2.4 and 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are word-addressed, so address bits 1:0 are ignored, and NONSEQ and SEQ both start a transfer, so only htrans bit 1 is read (interface specification, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the writable registers (COMMAND bits 2:0, IRQ_STATUS and IRQ_ENABLE bits 3:0) use write data bits 3:0 only (interface specification, section 5.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["east_rx_address[1]", "east_rx_address[2]", "east_rx_address[3]", "east_rx_address[4]", "east_rx_address[5]", "east_rx_address[6]", "east_rx_address[7]", "east_rx_address[8]", "east_rx_address[9]", "east_rx_address[10]", "east_rx_address[11]", "east_rx_address[12]", "east_rx_address[13]", "east_rx_address[14]", "east_rx_address[15]"]
+reason = "of the received address field only bit 0, the half of a REFILL_DATA word, has a use; the refill tag names the line (interface specification, section 3.6)"
+
+# ----------------------------------------------------------------
 # Ports outside the locked budgets
 # ----------------------------------------------------------------
 
@@ -173,6 +197,6 @@ says    = "7 passed, 1 failed"
 
 [[fault]]
 name    = "broken_floorplan"
-build   = "PNR_DIR=build/iguana_sre openroad -no_init -exit tests/cases/floorplan_broken.tcl"
-command = "CHECK_DB=build/iguana_sre/cases/floorplan_broken.odb make check-floorplan"
+build   = "PNR_DIR=build/iguana_sre openroad -no_init -exit tests/cases/floorplan_broken.tcl && cp build/iguana_sre/cases/floorplan_broken.odb build/iguana_sre/2_place.odb"
+command = "make check-floorplan"
 says    = "FAIL  "

@@ -436,6 +436,8 @@ module iguana_sre_tb;
         agent.note_core_reset();
         wait_core(24);
         judge = 1;
+        agent.armed = 1;
+        l2.armed = 1;
         @(posedge clk_fabric);
         #0.3;
         rst_fabric_n = 1'b1;

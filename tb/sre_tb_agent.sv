@@ -366,6 +366,9 @@ module sre_tb_agent (
     // buffer of a netlist can change what the bench sees.
 
     logic           sampled_east_tx_valid;
+    // Outputs are judged only once the top has seen the engine in reset,
+    // since a netlist starts from random flip-flop states.
+    bit             armed;
     logic [287:0]   sampled_east_tx_data;
     logic [2:0]     sampled_east_tx_kind;
     logic [15:0]    sampled_east_tx_address;
@@ -374,7 +377,7 @@ module sre_tb_agent (
     logic           sampled_east_rx_ready;
 
     always @(negedge clk_core) begin
-        sampled_east_tx_valid <= east_tx_valid;
+        sampled_east_tx_valid <= armed && east_tx_valid;
         sampled_east_tx_data <= east_tx_data;
         sampled_east_tx_kind <= east_tx_kind;
         sampled_east_tx_address <= east_tx_address;

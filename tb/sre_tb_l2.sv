@@ -125,8 +125,12 @@ module sre_tb_l2 (
     logic           sampled_west_miss_answer_valid;
     logic           sampled_west_miss_answer_restored;
 
+    // Outputs are judged only once the top has seen the engine in reset,
+    // since a netlist starts from random flip-flop states.
+    bit armed;
+
     always @(negedge clk_core) begin
-        sampled_west_req_valid <= west_req_valid;
+        sampled_west_req_valid <= armed && west_req_valid;
         sampled_west_req_write <= west_req_write;
         sampled_west_req_array <= west_req_array;
         sampled_west_req_index <= west_req_index;
@@ -134,7 +138,7 @@ module sre_tb_l2 (
         sampled_west_wr_state <= west_wr_state;
         sampled_west_rd_ready <= west_rd_ready;
         sampled_west_miss_ready <= west_miss_ready;
-        sampled_west_miss_answer_valid <= west_miss_answer_valid;
+        sampled_west_miss_answer_valid <= armed && west_miss_answer_valid;
         sampled_west_miss_answer_restored <= west_miss_answer_restored;
     end
 
