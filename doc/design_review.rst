@@ -9,11 +9,11 @@ Iguana-SRE design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by reviewers who had no part in it,
-from the requirements and the plan alone. They worked concrete cases through
-the plan and reported only faults that they could show. Every finding below
-was fixed in the plan before the RTL was written. A second reading of the
-plan found cases S1 to S5. Each row names the test or run that covers it.
+Findings R1 to R10 come from the review of the plan against the
+requirements, each shown by a concrete case worked through the plan. Every
+finding was fixed in the plan before the RTL was written. Cases S1 to S5
+were found in the plan later, also before the RTL. Each row names the test
+or run that covers it; section 2 gives the figures.
 
 The table gives the findings.
 
@@ -53,3 +53,30 @@ S4     The flush after a wake's core reset discards the first image     high    
        words, since nothing asks for the images
 S5     LANES = 8 breaks both bounds (cycle 11 on each path)             medium    LANES fixed at 16                                                  test=workload (lanes, latencies)
 =====  ===============================================================  ========  =================================================================  ==================================
+
+2. Figures
+==========
+
+The table gives, for the rows that a physical run or a bench run settles,
+what was run and what it measured. The bench figures come from the
+sign-off runs of lock, design, bench, coverage and mutants on commits
+5e9b611 and 1516b2a (every run of iguana_sre_tb passed in both); the
+layout figures from run route-1 (``runs/route_1.rst``).
+
+=====  =================================================================================================
+No.    Evidence
+=====  =================================================================================================
+R4     Four-state Icarus run (``make xprop``): XPROP PASS, no control output unknown in 221 checked
+       clk_core cycles after reset. test=core_reset passes: a core reset in a save with the east port
+       stalled for 300 cycles and read gaps of 30%, and one with 24 refills in flight (48 halves).
+R5     test=backpressure and test=random pass with no word lost. The ready paths at SS: east_tx_ready
+       to the 288-bit transmit register misses by 23.0 ps at sign-off on 150 endpoints (route-1),
+       the enable tree behind three hold buffers; open in ``signoff/pending``.
+R7     Global route of route-1: no overflow on M2 to M7, usage at most 48.5% (M3); 9.5% of the
+       routing cells over 90%, mostly over the macros; map in ``runs/route_1.rst``.
+R9     test=reset_edges passes: six core resets in a save, 16 to 21 cycles long, at six phases of
+       assertion and release within the cycle, with read data, misses and received words offered in
+       every cycle from 40 cycles into the save until 12 cycles after release. Ready outputs are
+       checked low from the fifth clk_core edge after rst_core_n falls and valid outputs from the
+       sixth, until the fourth edge after release.
+=====  =================================================================================================

@@ -141,6 +141,12 @@ its first east word is valid. The restore bound runs from the cycle the east
 word that carries a set image's first token is accepted to the cycle that
 set's west write is valid.
 
+The bench sees only the ports, so it takes the ring as empty for a beat when
+the port in front of the beat's path was never busy for more than two
+cycles in a row from nine cycles before the beat's acceptance to the cycle
+before its result; a longer busy run means that words queued. Beats that
+met a queue are not counted against the bound.
+
 The table gives the stage budget of each path.
 
 =====  ====================================  ========================================
@@ -335,4 +341,16 @@ the SLVT share on the final routed netlist.
 Sign-off is the installed ``signoff`` command, configured in
 ``signoff/iguana_sre.toml``, which includes the locked limits. The bench top
 is ``iguana_sre_tb``. Its run ``test=workload`` prints the figures that the
-locked goals read.
+locked goals read. The block has one level, so flat timing of the routed
+database is the sign-off timing.
+
+10.1 RTL freeze
+---------------
+
+The RTL is frozen as it stands at commit 0b6c109, the last commit that
+changed a file under ``rtl/``. The reports of the first full pass (run
+route-1 in ``runs/``) called for no RTL change: placed timing that missed
+by 80.8 ps at place-4 was repaired by the clock-tree stage, and the misses
+that remain lie in constraints and layout. From the freeze on, every RTL
+change gives in its commit the report, review finding or failing test that
+calls for it, and coverage runs in CI.

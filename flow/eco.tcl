@@ -49,6 +49,10 @@ proc slack_line {label} {
 set log [open $report_dir/5_eco_rounds.rpt w]
 puts $log "Routed ECO rounds of iguana_sre, written by flow/eco.tcl"
 
+# Extraction drops the router's patches (the metal that it adds for
+# minimum area and via enclosure), so the database is written before
+# every extraction: here, and after each round's route.
+write_db $pnr_dir/5_eco.odb
 read_routed_parasitics $pnr_dir/5_eco_round0.spef
 puts $log [slack_line "routed"]
 flush $log
@@ -114,6 +118,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     -verbose        1
   filler_placement $filler_masters
   global_connect
+  check_placement -verbose
+  write_db $pnr_dir/5_eco.odb
 
   read_routed_parasitics $pnr_dir/5_eco_round$round.spef
   puts $log [format "round %d: %d cells new, resized or moved, %d removed, %d nets rerouted" \
@@ -123,13 +129,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 close $log
 
-check_placement -verbose
-
 # ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
 
+# The report times the extracted wires of the database written above.
 set stage_name 5_eco
 source $flow_dir/report.tcl
-
-write_db $pnr_dir/5_eco.odb

@@ -7,9 +7,11 @@ iguana_sre runs
 ==================
 
 Each row is one run of the flow from synthesis, at 8 threads, on the commit
-named. Timing is the flow SDC at the SS corner with ideal clocks and
-placement parasitics. Routing figures (overflow, DRC) are empty until a run
-reaches global routing.
+named. Timing is the flow SDC at the SS corner (hold at FF): with ideal
+clocks and placement parasitics for placed rows, with the built tree from
+cts on, global-route parasitics at groute and extracted wires at route.
+The route row gives the sign-off run's slack beside the flow's. DRC is the
+router's count; the sign-off deck's findings are in the run record.
 
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 Run      Commit   Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC  Area (um2)  Decided
@@ -18,9 +20,16 @@ place-1  6c3d291  placed  -329.5    -510.0    +0.2       --        --   15,515  
 place-2  e8ae90c  placed  -271.6    -341.1    +0.2       --        --   15,515      scan-enable tree timed at the core period
 place-3  e8ae90c  placed  -146.8    -152.1    +0.1       --        --   15,484      compactor intake ready (place_1.rst)
 place-4  0b6c109  placed  -80.8     -3.4      +0.2       --        --   16,099      walk phase decode paths (place_4.rst)
+route-1  d631ffa  cts     -11.3     -0.01     +4.9       --        --   17,055      repair on the built tree met the walk paths
+route-1  d631ffa  groute  -17.9     -0.32     -3.1       0         --   17,205      no overflow; congestion map (route_1.rst)
+route-1  d631ffa  route   -7.8      -0.11     -16.9      0         0    17,205      sign-off: -23.0 ps setup, -1.8 ps hold (route_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
 and taps. place-2 differs from place-1 in the RTL fixes of
 ``runs/place_1.rst``; place-3 differs from place-2 only in the flow SDC,
 which now gives the scan-enable tree the 10 ns shift period.
+
+route-1 continues the placed database of place-4 (RTL of 0b6c109, M5 and
+M7 straps of f24aa8a) with the flow of d631ffa and the constraints of
+5e9b611; ``runs/route_1.rst`` says how its stage stamps were kept.

@@ -14,74 +14,127 @@ L2's early demand accesses from a 1,024-bit restored-set scoreboard. It is
 one flat block on ASAP7 at 850 MHz with seven SRAM macros, SystemVerilog RTL
 and a small Tcl flow library driven by make.
 
-![Placed iguana_sre, run place-4](runs/place_4/iguana_sre_placed.png)
+![Routed iguana_sre, run route-1](runs/route_1/iguana_sre_routed.png)
 
-The design is **not signed off**. It has been placed but not yet routed, and
-the open items are listed below and in `signoff/pending`.
+The design is **not signed off**. It has been taken once through clock trees, routing,
+GDS and the full sign-off run (run route-1): the router reported no
+violations, but setup misses by 23.0 ps at SS, hold by 1.8 ps at FF, nine
+pins break the slew limit, and the DRC deck and the routing check found
+markers, most of which come from router patches that the ECO stage lost. Every open item is
+listed below and, with its figure, in `signoff/pending`.
+
+The RTL is frozen at commit 0b6c109 (declared at commit @FREEZE@);
+from then on an RTL change names in its commit the report, review finding
+or failing test that calls for it.
 
 ## Targets and results
 
-The figures come from the runs named in the table, on the commit given in
-each run record under `runs/`.
+The figures come from the runs named in the table: route-1 is the first
+full pass (`runs/route_1.rst`), on the RTL of commit 0b6c109 and the flow
+of commit d631ffa; the bench figures come from the sign-off run on commit
+1516b2a.
 
-| Target                          | Specification            | Measured                              | Run                |
-|---------------------------------|--------------------------|---------------------------------------|--------------------|
-| clk_core at SS, OCV             | 1,176 ps                 | placed WNS -80.8 ps, TNS -3.4 ns (ideal clock)   | place-4            |
-| hold at FF                      | met                      | not yet measured (no clock tree)      |                    |
-| cells                           | about 50,000             | 114,668 synthesised, 116,168 placed   | place-4            |
-| starting utilisation            | 48% after halos          | 48.7% (cells over core less halos)    | place-4            |
-| outline                         | height 1.3 x width       | 180.0 x 234.0 um core (1.30)          | place-4            |
-| SLVT share                      | at most 25%              | 0% placed                             | place-4            |
-| cells outside approved list     | none                     | none in the synthesised netlist       | place-4            |
-| signal layers                   | M1 to M7                 | not routed                            |                    |
-| static IR drop                  | 3% per rail              | not measured                          |                    |
-| save and restore latency        | 10 cycles each           | see `doc/verification.rst`            | bench              |
-| east utilisation on save        | at least 0.95            | see `doc/verification.rst`            | bench              |
-| compactor intake                | at least 0.9             | see `doc/verification.rst`            | bench              |
+| Target                          | Specification             | Measured                                             | Run          |
+|---------------------------------|---------------------------|------------------------------------------------------|--------------|
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | -23.0 ps, 150 of 41,781 endpoints (sign-off); -7.8 ps in the flow's own extraction | route-1 |
+| hold at FF                      | slack at least 0          | -1.8 ps, 6 endpoints in func and in shift            | route-1      |
+| crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +4.4 ps               | route-1      |
+| slew                            | Liberty and SDC limits    | 9 pins over 320 ps, worst 337.3 ps                   | route-1      |
+| cells                           | about 50,000 (ceiling 100,000) | 114,668 synthesised, 128,636 routed             | route-1      |
+| starting utilisation            | 48% after halos           | 48.7% placed, 52.1% routed (cells over core less halos) | place-4, route-1 |
+| outline                         | height 1.3 x width        | 180.0 x 234.0 um core (1.30)                         | place-4      |
+| SLVT share                      | at most 25%               | 0.2% (320 cells) on the routed netlist               | route-1      |
+| cells outside approved list     | none                      | none on the routed netlist                           | route-1      |
+| signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations | route-1   |
+| DRC and LVS                     | no class beyond a stock block's | DRC: 5 rules broken, 15 M2 pieces lost in the GDS; LVS: the same 15 pieces | route-1 |
+| static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | route-1      |
+| power at the workload           | recorded                  | 71.8 mW at TT, test=workload activity, macros at their stated power | route-1      |
+| save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | sign-off on 1516b2a |
+| east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | sign-off on 1516b2a |
+| compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | sign-off on 1516b2a |
+| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; coverage 3 of 3 items; mutants pass with 4 survivors | sign-off on 1516b2a |
+| gate-level runs                 | every run on both netlists | 22 of 22 items                                      | sign-off on 1516b2a |
 
 ## Closed and open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table (`doc/design_review.rst`), the restore protocol model checks
-(`doc/restore_protocol.rst`, `make model`), the full RTL at LANES = 16, the
-cell-list script and its report, constraints for the func and shift modes,
-the flow through placement with scan replacement and stitching, and the
-early sign-off run on the placed database.
+Closed:
+
+* The specification (`doc/plan.rst`, `doc/interface.rst`), the review
+  table with its figures (`doc/design_review.rst`), the restore protocol
+  model checks (`doc/restore_protocol.rst`, `make model`) and the full RTL
+  at LANES = 16, frozen at commit 0b6c109.
+* The bench: all 11 runs pass on the RTL and on both netlists from random
+  and all-ones starts; coverage and mutants pass and run in CI.
+* Synthesis with the approved list, constraints for func and shift,
+  placement with scan, clock trees, global route with no overflow, detailed
+  route with no router violation, the final database, SPEF and GDS, the
+  hand-off flow, and one full sign-off run (route-1).
+* In that run: lock, size, design, bench, coverage, mutants, equiv, rtl,
+  placement, power, grid, crossings, parasitics, corners, exceptions,
+  clocks, constrained, sdc, ir (VDD 1.14%, VSS 1.02%) and macros passed;
+  structure passed in a run of its own once its allowances were written,
+  and gatesim once the bench stopped judging outputs before reset.
+* The project's own checks on the routed design: the four-state Icarus run
+  (XPROP PASS), the cell report on the routed netlist (0 outside the list,
+  SLVT 0.2%), the floorplan check (60 of 60 items) and the scan shift
+  simulation of the routed netlist (8 of 8 chains).
 
 Open, each with its figure in `signoff/pending`:
 
+* Setup at SS misses by 23.0 ps on 150 endpoints: the east_tx_ready enable
+  tree of the 288-bit transmit register, slowed by three hold buffers on
+  its trunk (`runs/route_1.rst`, section 6).
+* Hold at FF misses by 1.8 ps on six scan-shift links, and nine pins break
+  the 320 ps slew limit; no repair round ran on the routed database,
+  because the router's incremental run after repair reroutes every net.
+* DRC: V1.M2.EN.2, M2.S.6, M3.S.6, V1.S.3 and M4.S.2 markers, most in the
+  congested west half, and 15 M2 jogs that the DEF-to-GDS step drops (also
+  the one LVS miss). Not yet diagnosed beyond their place.
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
-  nor cut. Flip-flops alone are 19,300, of which the compactor and expander
-  hold about 5,700 and the two 1,024-bit set maps 2,048.
-* Placed setup timing misses the period (WNS -80.8 ps over 171 endpoints at place-4, against an aim of about -60 ps); the worst
-  paths are described in `runs/place_1.rst` and `runs/place_4.rst`.
-* Clock tree, routing, GDS and the full sign-off run have not been run on
-  this RTL.
-* Bench runs that fail are listed in `signoff/pending`.
+  nor cut.
+* Four mutants survive: two in the refill slot numbers (slots 32 to 63 are
+  reached only with more than 32 refills in flight; the refill table holds
+  16 sets, and the bench's restore cases have about 1.5 valid ways a set,
+  so runs peak at about 34), one in the core-running flag across a fabric reset (the
+  specification does not yet say whether a core reset that overlaps a
+  fabric reset is reported), and one in the compactor's array-change flag
+  (the bench does not model word packing).
+* The full sign-off run of route-1 ended `SIGNOFF FAIL` with 22 checks
+  passed and gatesim, structure, routing, drc, lvs, slack and electrical
+  failed. gatesim and structure were the project's own faults and pass in
+  runs of their own after commit 1516b2a. The routing failure (30,016
+  minimum-area and 17,000 corner-spacing markers) came from the ECO stage,
+  which extracted the routed wires before writing its database, and
+  extraction drops the router's patches; `flow/eco.tcl` now writes first,
+  and the layout checks on the database with patches are in
+  `runs/route_1.rst`, section 5.1.
 
 ## Use
 
 The sign-off tool is the installed `signoff` command; only its SIGNOFF PASS
 signs the block off. The project also needs Yosys (with read_slang),
-OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl and Python 3 on the PATH,
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian
-package rumur for `make model`.
+OpenROAD (its GUI build for `make congestion-map`), Verilator, Icarus
+Verilog, KLayout, Tcl and Python 3 on the PATH, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
+`make model`.
 
-| Command            | What it does                                                               |
-|--------------------|----------------------------------------------------------------------------|
-| `make ci`          | the test command: sign-off lock, design and bench, synthesis, placement, early sign-off, floorplan, cell and four-state checks, scan shift |
-| `make place`       | synthesis, floorplan, scan replacement, placement                          |
-| `make route gds`   | clock tree, routing, final database and GDS                                |
-| `make signoff`     | everything from a clean checkout to GDS, then the full sign-off run        |
-| `make model`       | the Murphi models of the restore protocol (outside CI)                     |
+| Command               | What it does                                                               |
+|-----------------------|----------------------------------------------------------------------------|
+| `make ci`             | the test command: sign-off lock, design, bench, coverage and mutants; synthesis, placement, early sign-off on the placed database, floorplan, cell and four-state checks, scan shift |
+| `make place`          | synthesis, floorplan, scan replacement, placement                          |
+| `make route`          | clock trees, global route with repair, detailed route                      |
+| `make gds`            | the routed ECO stage, final database, netlist, SPEF and GDS                |
+| `make congestion-map` | the global route's congestion map and its spread                           |
+| `make signoff`        | everything from a clean checkout to GDS, then the full sign-off run and the project's own checks on the routed netlist |
+| `make model`          | the Murphi models of the restore protocol (outside CI)                     |
 
-CI runs `.ci/run`, which installs missing Debian packages and calls
-`make ci`. A trial from a fresh clone of commit 76db1dd with an empty HOME
-passed in about 40 minutes on 15 cores, over the 20 minutes aimed at,
-because placement of 116,000 cells takes about 23 minutes. In that trial
-the bench passed 4 of its 11 runs (listed as open), and the early sign-off
-run, the floorplan check (60 items) and the scan shift simulation of all 8
-chains passed.
+Each stage of the flow reruns when the content of its inputs changes, not
+their dates, and keeps its database in `build/iguana_sre/`. CI runs
+`.ci/run`, which installs missing Debian packages and calls `make ci`.
+A trial of `.ci/run` from a fresh clone of commit 1ee30d7 with an empty
+HOME passed in 2,101 s on 15 cores beside other work (placement alone took
+1,516 s), over the 20 minutes aimed at; the sign-off part of CI (lock,
+design, bench, coverage and mutants) passed again on commit 1516b2a.
 
 Build results go to `build/`, which is not committed.
