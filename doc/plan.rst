@@ -348,7 +348,8 @@ database is the sign-off timing.
 ---------------
 
 The RTL is frozen as it stands at commit 0b6c109, the last commit that
-changed a file under ``rtl/``. The reports of the first full pass (run
+changed a file under ``rtl/``; the freeze was declared at commit a8831f1.
+The reports of the first full pass (run
 route-1 in ``runs/``) called for no RTL change: placed timing that missed
 by 80.8 ps at place-4 was repaired by the clock-tree stage, and the misses
 that remain lie in constraints and layout. From the freeze on, every RTL

@@ -229,7 +229,9 @@ stand in ``signoff/pending``.
 5.1 Layout checks on the database with patches
 ----------------------------------------------
 
-@LAYOUT2@
+``signoff run signoff/iguana_sre.toml --only drc,lvs,routing`` on the
+database and GDS that the ECO stage of commit a8831f1 wrote: running at
+the time of this record; its result follows in a later commit.
 
 6. Diagnosis and next fixes
 ===========================

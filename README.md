@@ -23,7 +23,7 @@ pins break the slew limit, and the DRC deck and the routing check found
 markers, most of which come from router patches that the ECO stage lost. Every open item is
 listed below and, with its figure, in `signoff/pending`.
 
-The RTL is frozen at commit 0b6c109 (declared at commit @FREEZE@);
+The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
 from then on an RTL change names in its commit the report, review finding
 or failing test that calls for it.
 
