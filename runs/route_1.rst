@@ -230,8 +230,23 @@ stand in ``signoff/pending``.
 ----------------------------------------------
 
 ``signoff run signoff/iguana_sre.toml --only drc,lvs,routing`` on the
-database and GDS that the ECO stage of commit a8831f1 wrote: running at
-the time of this record; its result follows in a later commit.
+database and GDS that the ECO stage of commit a8831f1 wrote (own --out):
+
+=============  ======================  ==============================================================
+Check          Result                  Tool's figure or first failing item
+=============  ======================  ==============================================================
+lvs            7 of 8 items, 218 s     only failure: the pending row for gds/wires, under which
+                                       nothing fails any more
+drc            3 of 9 items, 804 s     only failures: the six pending rows (gds/wires and the five
+                                       rules), under which nothing fails any more; 92 of 456
+                                       windows checked, 90,121 markers in 18 rules that stock
+                                       blocks break too, not judged
+routing        running when this record was committed; see the commit that follows
+=============  ======================  ==============================================================
+
+So the lost patches were the cause of every deck finding and of the 15
+missing M2 pieces; the DEF-to-GDS step loses nothing. Those rows are
+removed from ``signoff/pending``.
 
 6. Diagnosis and next fixes
 ===========================
@@ -257,10 +272,7 @@ the time of this record; its result follows in a later commit.
 * Routed ECO: the router's incremental run redid every net, so no routed
   repair ran. The cause is not found yet; until it is, fixes go into the
   global-route stage with larger margins.
-* DRC: the markers cluster where the congestion map is hottest (x 30 to
-  40 um, y 120 to 130 um, the compactor's steering). The next pass lowers
-  the placement density there (a soft blockage or padding over the
-  compactor) and checks the deck on the routed result before sign-off.
-  The 15 lost M2 jogs come from KLayout's DEF reader, which joins paths
-  with end segments shorter than their width; the router writes 3 nm jogs
-  with no extension at via stacks.
+* DRC and LVS: every deck marker and the 15 missing M2 pieces came from
+  the router patches that the ECO stage lost (section 5.1); with the
+  patches kept, lvs passes and drc finds nothing beyond a stock block's
+  classes in the 92 of 456 windows that the deck checked.
