@@ -241,12 +241,14 @@ drc            3 of 9 items, 804 s     only failures: the six pending rows (gds/
                                        rules), under which nothing fails any more; 92 of 456
                                        windows checked, 90,121 markers in 18 rules that stock
                                        blocks break too, not judged
-routing        running when this record was committed; see the commit that follows
+routing        PASS 5 of 5, 1,002 s
 =============  ======================  ==============================================================
 
-So the lost patches were the cause of every deck finding and of the 15
-missing M2 pieces; the DEF-to-GDS step loses nothing. Those rows are
-removed from ``signoff/pending``.
+So the lost patches were the cause of every routing and deck finding and
+of the 15 missing M2 pieces; the DEF-to-GDS step loses nothing. Those rows
+are removed from ``signoff/pending``. With these runs and those of gatesim
+and structure, the checks that still fail on route-1's database are slack
+(setup and hold) and electrical (slew).
 
 6. Diagnosis and next fixes
 ===========================

@@ -19,8 +19,8 @@ and a small Tcl flow library driven by make.
 The design is **not signed off**. It has been taken once through clock
 trees, routing, GDS and the full sign-off run (run route-1). Setup misses by
 23.0 ps at SS, hold by 1.8 ps at FF, and nine pins break the slew limit.
-The DRC and LVS findings of that run came from router patches that the ECO
-stage lost; with them kept, drc and lvs pass their rules. Every open item
+The routing, DRC and LVS findings of that run came from router patches
+that the ECO stage lost; with them kept, routing, drc and lvs pass. Every open item
 is listed below and, with its figure, in `signoff/pending`.
 
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
@@ -107,9 +107,10 @@ Open, each with its figure in `signoff/pending`:
   minimum-area and 17,000 corner-spacing markers) came from the ECO stage,
   which extracted the routed wires before writing its database, and
   extraction drops the router's patches; `flow/eco.tcl` now writes first.
-  On the database with patches, lvs and drc find nothing but stale pending
-  rows (now removed); the routing check's result is in
-  `runs/route_1.rst`, section 5.1.
+  On the database with patches, routing passes 5 of 5 items, and lvs and
+  drc find nothing but stale pending rows, now removed
+  (`runs/route_1.rst`, section 5.1). What still fails on route-1 is slack
+  and electrical.
 
 ## Use
 
