@@ -13,12 +13,18 @@ The RTL is that of commit 0b6c109 (frozen), synthesised and placed as in
 run place-4 with the M5 and M7 core straps of commit f24aa8a. The clock
 tree, global route and detailed route ran with ``make route
 NUM_THREADS=8`` on the flow of commit d631ffa; the constraints are those
-of 5e9b611 (and of c2fe949, which restored them). The stage stamps of
-placement and the stages after it were written by hand once after commit
-d631ffa and again after c2fe949, because those commits changed the flow
-SDC and the settings file in lines that the earlier stages do not read
-(the rst_fabric_n bound, then its restoration, and the ECO settings); the
-databases are those built under the constraints of 5e9b611.
+of 5e9b611 (and of c2fe949, which restored them). The floorplan and
+placed databases come from a build of the same files (commit 14ce932 with
+the straps of f24aa8a) in another folder, and their stamps were written by
+hand when the flow went over to content stamps. The stamps of placement to
+global route were written by hand again after d631ffa and after c2fe949,
+because those commits changed the flow SDC and the settings file in lines
+that those stages do not read (the rst_fabric_n bound, its restoration,
+the ECO settings); the databases are those built under the constraints of
+5e9b611. The ECO, final and GDS stages ran twice: first on d631ffa's
+eco.tcl (216 s and 506 s), then on a8831f1's, which keeps the router's
+patches (179 s and 381 s); the figures below are from the second unless
+a section says otherwise. Timing did not change between the two.
 
 The table gives the stage run times at 8 threads.
 
