@@ -134,9 +134,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 Each stage of the flow reruns when the content of its inputs changes, not
 their dates, and keeps its database in `build/iguana_sre/`. CI runs
 `.ci/run`, which installs missing Debian packages and calls `make ci`.
-A trial of `.ci/run` from a fresh clone of commit 1ee30d7 with an empty
-HOME passed in 2,101 s on 15 cores beside other work (placement alone took
-1,516 s), over the 20 minutes aimed at; the sign-off part of CI (lock,
-design, bench, coverage and mutants) passed again on commit 1516b2a.
+A trial of `.ci/run` from a fresh clone of commit 0f09a00 with an empty
+HOME passed in 1,804 s at 6 threads on 15 cores beside other work, over
+the 20 minutes aimed at, because placement of 116,000 cells takes most of
+it. The commits after 0f09a00 change only documents and the pending list.
 
 Build results go to `build/`, which is not committed.
