@@ -90,17 +90,3 @@ set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_layer         M4
 set routing_adjustment      0.25
-
-# ----------------------------------------------------------------
-# Routed ECO
-# ----------------------------------------------------------------
-
-# Margins of the repair on extracted parasitics after detailed route
-set eco_setup_margin        5
-set eco_hold_margin         5
-# Rounds of repair, reroute and extraction at most. A round on a routed
-# 53,000-cell trial database rerouted every net (926,398 violations in
-# the router's first iteration, 25 GB), so no round runs until the
-# incremental route keeps the unchanged wires; the stage then only
-# extracts and reports.
-set eco_rounds              0

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------
+# eco_repair.tcl    Repair and incremental reroute of one ECO round
+# ----------------------------------------------------------------
+
+# Run by eco.tcl after eco_time.tcl. Repairs slew, capacitance, setup
+# and hold on the round's extracted parasitics, legalises only the new
+# and resized cells, and takes the wires off every net whose pins
+# changed or moved. Unchanged nets keep their wires.
+
+set ::clock_tree_built 1
+set stage_input $::env(PNR_DIR)/5_eco.odb
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/eco_settings.tcl
+
+set round $::env(ECO_ROUND)
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers \
+  -signal $min_routing_layer-$max_routing_layer \
+  -clock  $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+foreach corner $corners {
+  read_spef -corner $corner $pnr_dir/5_eco_round$round.spef
+}
+
+# Location, orientation and master of every cell
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+# Pins of every signal net, so that a net that gains or loses a pin
+# when repair removes or inserts a buffer is found even where the
+# cells on it did not move
+proc net_state {} {
+  set state [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set before      [cell_state]
+set nets_before [net_state]
+
+# Every placed cell is locked, so that legalisation moves only the
+# cells that repair adds or resizes.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold  -hold_margin  $eco_hold_margin
+
+# A resized cell can overlap its neighbours, so it is unlocked too.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED"} continue
+  set name [$inst getName]
+  if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets of new, resized or moved cells, and nets whose pins changed,
+# lose their wires
+set after   [cell_state]
+set changed 0
+set nets    [dict create]
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+dict for {name pins} [net_state] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+  dict set nets $name [$block findNet $name]
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# The router runs in a session of its own (eco_route.tcl), without the
+# timing data and parasitics held here, because its first pass over the
+# block otherwise needs more memory than the machine has.
+write_db $pnr_dir/5_eco_repaired.odb
+
+set summary [open $report_dir/5_eco_repair$round.summary w]
+puts $summary [format "cells_changed %d cells_removed %d nets_rerouted %d" $changed $removed [dict size $nets]]
+close $summary

@@ -1,0 +1,104 @@
+.. ---------------------------------------------------------------
+.. eco_1.rst    Routed ECO on the route-1 database
+.. ---------------------------------------------------------------
+
+==================================
+Run eco-1: routed ECO of route-1
+==================================
+
+1. Run
+======
+
+The ECO stage repairs the routed database of run route-1 (RTL of commit
+0b6c109, placed and routed as that record says) on its own extracted
+parasitics, and reroutes only what the repair touched. Its aim is the
+three misses that route-1 left in ``signoff/pending``: setup at SS
+(-23.0 ps at sign-off, -7.8 ps in the flow's extraction), hold at FF
+(-1.8 ps on six scan-shift links) and nine pins over the 320 ps slew
+limit. It ran at 8 threads with the settings of ``flow/eco_settings.tcl``:
+
+=======================  ========
+Setting                  Value
+=======================  ========
+setup margin             20 ps
+hold margin              10 ps
+slew margin              10%
+capacitance margin       10%
+rounds                   1
+=======================  ========
+
+The margins cover the gap between the flow's timing and sign-off's on
+route-1: setup 15 ps on the east_tx_ready paths, hold about 7 ps on the
+scan-shift links.
+
+The ECO, settings and route files are new, and ``flow/settings.tcl`` lost
+only its ECO block, which no stage before the ECO reads; the stamps of
+floorplan to route were written again from the new content, so the
+databases of route-1 were kept.
+
+2. Repair
+=========
+
+The first round timed route-1's routed wires at setup -7.8 ps (TNS
+-109.4 ps), hold -16.9 ps (TNS -24.9 ps) and nine slew misses, and
+repaired them in 357 s (``reports/5_eco_rounds.rpt``):
+
+=====================  ================================================================
+Repair                 Result (``logs/5_eco_repair0.log``)
+=====================  ================================================================
+repair_design          10 slew violations: 2 cells resized, 9 buffers in 9 nets
+repair_timing -setup   217 endpoints under the 20 ps margin: 32 cells resized (6 up,
+                       26 to a faster Vt), 2 pin swaps; the rest reached the margin,
+                       and the rst_fabric_n bound stays at +3.8 ps, which no repair
+                       changes (route-1, section 3)
+repair_timing -hold    2,406 endpoints under the 10 ps margin: 2,259 hold buffers
+                       (+0.7% cell area)
+detailed_placement     2,432 cells placed, at most 7.2 um from where repair put them
+=====================  ================================================================
+
+Every placed cell was locked during legalisation, so only the new and
+resized cells moved. 2,462 cells were new or changed, and the 4,848 nets
+on them, or whose pins changed, lost their wires.
+
+3. Router runs
+==============
+
+The router needed five attempts on the repaired database.
+
+1. Repair and route in one session. The router's first pass visits the
+   whole block even when most nets keep their wires (4,632 violations at
+   its end, against 42,873 in route-1's full route), and the repair's
+   timing data and parasitics added about 4 GB to the 43.8 GB that
+   route-1's full route had peaked at. The kernel stopped the session for
+   lack of memory as the second pass began. The route now runs in a
+   session of its own (``flow/eco_route.tcl``).
+2. The same with glibc's malloc held to two arenas. Pin access ran about
+   five times slower than before and was stopped after 30 minutes; the
+   setting was dropped.
+3. Route in its own session: 4,632 violations after the first pass
+   (15.6 min, 44.0 GB peak), 708 after the second, then the router
+   stopped in its third pass with ``[ERROR DRT-1231] Pin
+   u_compactor.stage1_token\[29\]$_SDFF_PP0_/D does not have access
+   point``. That flip-flop was not repaired; two new hold buffers abut it
+   in its row, and the router had ripped up its data net's old wire
+   around the violations near them.
+4. The cells that abut, within 0.1 um in their row, any cell of a net
+   without wires now lose their wires too, so that the router reaches
+   their pins afresh. Taking the rows above and below as well unrouted
+   69,422 nets, close to a full route, and that attempt was stopped; the
+   same row alone unrouted 28,975 more nets beside the 4,848.
+
+   With those 33,823 nets to route, the router took 1 h 11 min (5 min
+   of pin access, then passes with 45,932, 4,464, 2,461, 90, 8 and 0
+   violations; 44.8 GB peak) and ended with no violation. The check of
+   the placement after the fillers then failed, so the session wrote no
+   database::
+
+     [WARNING DPL-0005] Overlap check failed (2).
+      place17390 (BUFx5_ASAP7_75t_L) overlaps _130776_ (AO21x2_ASAP7_75t_L)
+      place22890 (BUFx2_ASAP7_75t_L) overlaps place18386 (BUFx4f_ASAP7_75t_SL)
+
+   Setup repair had sized up cells that were locked for legalisation, so
+   legalisation could not move them off their neighbours.
+5. The repair now unlocks every cell whose master it changed before
+   legalising, and checks the placement before any routing.

@@ -86,8 +86,14 @@ Open, each with its figure in `signoff/pending`:
   tree of the 288-bit transmit register, slowed by three hold buffers on
   its trunk (`runs/route_1.rst`, section 6).
 * Hold at FF misses by 1.8 ps on six scan-shift links, and nine pins break
-  the 320 ps slew limit; no repair round ran on the routed database,
-  because the router's incremental run after repair reroutes every net.
+  the 320 ps slew limit.
+* The routed ECO stage (`flow/eco.tcl`, run eco-1 in `runs/eco_1.rst`) now
+  repairs slew, setup and hold on the routed database and reroutes only
+  the nets that the repair touched and their neighbours. Its first round
+  on route-1 added 2,259 hold buffers and resized 34 cells; the earlier
+  attempts ran out of memory or stopped in the router, as the record
+  says. The three misses above stay open until sign-off has timed the
+  database that this round writes.
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
