@@ -102,3 +102,42 @@ The router needed five attempts on the repaired database.
    legalisation could not move them off their neighbours.
 5. The repair now unlocks every cell whose master it changed before
    legalising, and checks the placement before any routing.
+
+   That run routed the 4,848 repaired nets and 28,973 neighbour nets in
+   1 h 13 min (``logs/5_eco_route0.log``): 4 min 53 s of pin access, then
+   passes with 45,672, 4,324, 2,536, 106, 5, 1, 1 and 0 violations, at
+   44.9 GB peak. The whole round took 5,605 s (timing 194 s, repair
+   393 s, route 4,792 s, timing again 226 s).
+
+4. Results
+==========
+
+The table compares the flow's own extraction before and after the
+round (``reports/5_eco_rounds.rpt`` and ``reports/6_final.rpt``).
+
+==============================  ==============  ==============
+Figure (flow STA, extracted)    route-1         eco-1
+==============================  ==============  ==============
+setup WNS (SS)                  -7.8 ps         -7.6 ps
+setup TNS (SS)                  -109.4 ps       -94.4 ps
+hold WNS (FF)                   -16.9 ps        +0.9 ps
+hold TNS (FF)                   -24.9 ps        0
+max slew misses                 9               0
+standard cells                  128,636         131,068
+standard-cell area              17,205 um2      17,383 um2
+cells over core less halos      52.1%           52.6%
+SLVT share                      0.2%            0.3%
+wire length                     1,064,281 um    1,065,419 um
+router violations               0               0
+static drop (SS, default        VDD 2.24%       VDD 2.24%
+activity)
+==============================  ==============  ==============
+
+Hold and slew are repaired in the flow's timing, and the east_tx_ready
+paths that failed route-1 now meet. Setup still misses by 7.6 ps, now on
+22 west write-data output registers (west_wr_data[3] to [23], from
+-7.6 to -0.2 ps). Those registers were inside the 20 ps margin on the
+repair's parasitics, since setup repair ended with only the rst_fabric_n
+bound under it; the reroute of the repaired and neighbouring nets moved
+them. One more round would take them up again, at another 1 h 35 min of
+routing, which this pass did not run.

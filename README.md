@@ -89,11 +89,14 @@ Open, each with its figure in `signoff/pending`:
   the 320 ps slew limit.
 * The routed ECO stage (`flow/eco.tcl`, run eco-1 in `runs/eco_1.rst`) now
   repairs slew, setup and hold on the routed database and reroutes only
-  the nets that the repair touched and their neighbours. Its first round
-  on route-1 added 2,259 hold buffers and resized 34 cells; the earlier
-  attempts ran out of memory or stopped in the router, as the record
-  says. The three misses above stay open until sign-off has timed the
-  database that this round writes.
+  the nets that the repair touched and their neighbours. One round on
+  route-1 (2,259 hold buffers, 34 cells resized, 11 slew buffers, routed
+  to 0 violations in 1 h 13 min) took the flow's own extraction from
+  hold -16.9 ps and 9 slew misses to hold +0.9 ps and none, and met the
+  east_tx_ready paths; setup still misses by 7.6 ps in the flow, now on
+  22 west write-data registers. The rows in `signoff/pending` keep
+  route-1's sign-off figures until sign-off has timed the eco-1
+  database.
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
