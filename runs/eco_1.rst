@@ -136,8 +136,51 @@ activity)
 Hold and slew are repaired in the flow's timing, and the east_tx_ready
 paths that failed route-1 now meet. Setup still misses by 7.6 ps, now on
 22 west write-data output registers (west_wr_data[3] to [23], from
--7.6 to -0.2 ps). Those registers were inside the 20 ps margin on the
-repair's parasitics, since setup repair ended with only the rst_fabric_n
-bound under it; the reroute of the repaired and neighbouring nets moved
-them. One more round would take them up again, at another 1 h 35 min of
-routing, which this pass did not run.
+-7.6 to -0.2 ps). Section 5 gives the cause.
+
+5. Sign-off
+===========
+
+``signoff run signoff/iguana_sre.toml -j 12 --only slack,electrical`` on
+the final database of this run (own --out, about 18 minutes):
+
+=============  ======================  ==============================================================
+Check          Result                  Tool's figure or first failing item
+=============  ======================  ==============================================================
+slack          FAIL 35 of 38           setup/func/SS -15.9 ps, west_req_ready to
+                                       west_wr_data[6]$_DFFE_PP_/D, 22 of 41,781 endpoints, 0.28 ns
+                                       in all; hold/func/FF and hold/shift/FF pass (worst +1.5 ps)
+electrical     FAIL 13 of 15           slew/func/SS and slew/shift/SS pass; the two failures are
+                                       their pending rows, under which nothing fails any more
+=============  ======================  ==============================================================
+
+The hold and slew rows are removed from ``signoff/pending`` and the setup
+row carries the new figure. The other checks were not run on this
+database; those of route-1 stand for the layout, and the routing, drc and
+lvs checks must run again on it before it can replace route-1's.
+
+The failing path, from sign-off's report::
+
+     0.4700    1.0407 v input external delay
+     0.0034    1.0441 v west_req_ready (in)
+     0.0287    1.0728 v hold28399/Y (BUFx2_ASAP7_75t_R)
+     0.0300    1.1028 v hold25983/Y (BUFx2_ASAP7_75t_R)
+     0.0260    1.1288 v input23972/Y (BUFx2_ASAP7_75t_L)
+     0.0301    1.1588 v hold25984/Y (BUFx2_ASAP7_75t_R)
+     0.0330    1.1919 v hold37627/Y (BUFx2_ASAP7_75t_R)
+     0.0266    1.2184 ^ _156919_/Y (NOR2x1_ASAP7_75t_L)
+     0.0588    1.2772 ^ place20884/Y (BUFx2_ASAP7_75t_SL)
+     ...       1.5872 ^ place20880/Y (BUFx2_ASAP7_75t_L)   (five in a chain)
+     0.0191    1.6477 ^ _158124_/Y (AO21x1_ASAP7_75t_L)
+
+It is the fault that route-1 showed on east_tx_ready, on the other ready
+input. Hold repair puts its delay on the trunk of a ready input, ahead
+of the gate that drives the hold enables of a whole output register, for
+the few registers that take the ready directly; hold37627 is the ECO's,
+added with the 10 ps margin. The enable then runs through a chain of
+placement buffers rather than a tree. The repair's setup step saw these
+registers above its margin, and the hold buffer that came after it took
+them under. The next pass moves the hold delay of both ready inputs onto
+the branches of the registers that need it (insert_buffer -load_pins),
+rebuilds the enable fan-out as a tree, and then runs a setup repair
+after the hold repair, not only before it.

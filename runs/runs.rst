@@ -23,7 +23,7 @@ place-4  0b6c109  placed  -80.8     -3.4      +0.2       --        --   16,099  
 route-1  d631ffa  cts     -11.3     -0.01     +4.9       --        --   17,055      repair on the built tree met the walk paths
 route-1  d631ffa  groute  -17.9     -0.32     -3.1       0         --   17,205      no overflow; congestion map (route_1.rst)
 route-1  d631ffa  route   -7.8      -0.11     -16.9      0         0    17,205      sign-off: -23.0 ps setup, -1.8 ps hold (route_1.rst)
-eco-1    c2dbc39  eco     -7.6      -0.09     +0.9       --        0    17,383      hold and slew repaired; west_wr_data setup (eco_1.rst)
+eco-1    c2dbc39  eco     -7.6      -0.09     +0.9       --        0    17,383      sign-off: -15.9 ps setup, hold and slew met (eco_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)

@@ -17,8 +17,9 @@ and a small Tcl flow library driven by make.
 ![Routed iguana_sre, run route-1](runs/route_1/iguana_sre_routed.png)
 
 The design is **not signed off**. It has been taken once through clock
-trees, routing, GDS and the full sign-off run (run route-1). Setup misses by
-23.0 ps at SS, hold by 1.8 ps at FF, and nine pins break the slew limit.
+trees, routing, GDS and the full sign-off run (run route-1), and one routed
+ECO round (run eco-1) has since repaired hold and slew. Setup misses by
+15.9 ps at SS on 22 endpoints in sign-off's timing of the eco-1 database.
 The routing, DRC and LVS findings of that run came from router patches
 that the ECO stage lost; with them kept, routing, drc and lvs pass. Every open item
 is listed below and, with its figure, in `signoff/pending`.
@@ -31,15 +32,16 @@ or failing test that calls for it.
 
 The figures come from the runs named in the table: route-1 is the first
 full pass (`runs/route_1.rst`), on the RTL of commit 0b6c109 and the flow
-of commit d631ffa; the bench figures come from the sign-off run on commit
-1516b2a.
+of commit d631ffa; eco-1 is one routed ECO round on its database with the
+ECO stage of commit c2dbc39 (`runs/eco_1.rst`); the bench figures come from
+the sign-off run on commit 1516b2a.
 
 | Target                          | Specification             | Measured                                             | Run          |
 |---------------------------------|---------------------------|------------------------------------------------------|--------------|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | -23.0 ps, 150 of 41,781 endpoints (sign-off); -7.8 ps in the flow's own extraction | route-1 |
-| hold at FF                      | slack at least 0          | -1.8 ps, 6 endpoints in func and in shift            | route-1      |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | -15.9 ps, 22 of 41,781 endpoints (sign-off); -7.6 ps in the flow's own extraction | eco-1 |
+| hold at FF                      | slack at least 0          | +1.5 ps in func and in shift                         | eco-1        |
 | crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +4.4 ps               | route-1      |
-| slew                            | Liberty and SDC limits    | 9 pins over 320 ps, worst 337.3 ps                   | route-1      |
+| slew                            | Liberty and SDC limits    | none over 320 ps                                     | eco-1        |
 | cells                           | about 50,000 (ceiling 100,000) | 114,668 synthesised, 128,636 routed             | route-1      |
 | starting utilisation            | 48% after halos           | 48.7% placed, 52.1% routed (cells over core less halos) | place-4, route-1 |
 | outline                         | height 1.3 x width        | 180.0 x 234.0 um core (1.30)                         | place-4      |
@@ -82,21 +84,21 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup at SS misses by 23.0 ps on 150 endpoints: the east_tx_ready enable
-  tree of the 288-bit transmit register, slowed by three hold buffers on
-  its trunk (`runs/route_1.rst`, section 6).
-* Hold at FF misses by 1.8 ps on six scan-shift links, and nine pins break
-  the 320 ps slew limit.
+* Setup at SS misses by 15.9 ps on 22 west write-data registers (eco-1):
+  hold buffers on the trunk of the west_req_ready input and a chain of
+  placement buffers in its enable fan-out (`runs/eco_1.rst`, section 5).
+  route-1 missed by 23.0 ps on east_tx_ready for the same reason.
+* Only slack and electrical were run on the eco-1 database. Until the
+  rest of sign-off (routing, drc and lvs above all) has run on it, the
+  layout figures in the table are route-1's.
 * The routed ECO stage (`flow/eco.tcl`, run eco-1 in `runs/eco_1.rst`) now
   repairs slew, setup and hold on the routed database and reroutes only
   the nets that the repair touched and their neighbours. One round on
   route-1 (2,259 hold buffers, 34 cells resized, 11 slew buffers, routed
   to 0 violations in 1 h 13 min) took the flow's own extraction from
   hold -16.9 ps and 9 slew misses to hold +0.9 ps and none, and met the
-  east_tx_ready paths; setup still misses by 7.6 ps in the flow, now on
-  22 west write-data registers. The rows in `signoff/pending` keep
-  route-1's sign-off figures until sign-off has timed the eco-1
-  database.
+  east_tx_ready paths; sign-off then passed hold (+1.5 ps) and slew, and
+  setup moved to the west write-data registers.
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
