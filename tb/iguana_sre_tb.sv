@@ -564,6 +564,7 @@ module iguana_sre_tb;
         scramble_l2();
         agent.begin_restore();
         l2.begin_restore();
+        peak_refills = 0;
         reg_write(REG_COMMAND, COMMAND_RESTORE);
     endtask
 
@@ -578,8 +579,8 @@ module iguana_sre_tb;
             fail($sformatf("STATUS %08h after the restore", status));
         if (check_registers)
             reg_expect(REG_REFILLS, 32'hFFFF_FFFF, agent.refill_requests, "REFILLS");
-        $display("restore: %0d refills, %0d misses answered, %0d restored", agent.refill_requests,
-                 l2.answers_total, l2.answers_restored);
+        $display("restore: %0d refills, at most %0d in flight, %0d misses answered, %0d restored",
+                 agent.refill_requests, peak_refills, l2.answers_total, l2.answers_restored);
     endtask
 
     task automatic run_restore(input bit check_registers);
@@ -631,6 +632,25 @@ module iguana_sre_tb;
         if (agent.refill_requests != valid_lines)
             fail($sformatf("%0d refills for %0d valid lines", agent.refill_requests, valid_lines));
     endfunction
+
+    // ----------------------------------------------------------------
+    // Refills in flight
+    // ----------------------------------------------------------------
+
+    // A refill is in flight from its REFILL_REQ until its line write is
+    // accepted west. Both counts are taken at the falling edge, when the
+    // agent and the L2 have recorded the transfers of the rising edge.
+
+    int refills_in_flight;
+    int peak_refills;
+
+    always @(negedge clk_core) begin
+        refills_in_flight = agent.refill_requests - l2.data_writes;
+        if (refills_in_flight > peak_refills)
+            peak_refills = refills_in_flight;
+        if (refills_in_flight > 64)
+            fail($sformatf("%0d refills in flight", refills_in_flight));
+    end
 
     // ----------------------------------------------------------------
     // Latency
@@ -822,6 +842,18 @@ module iguana_sre_tb;
         wait_done(60000);
         check_save(1);
 
+        // Refill data held: the engine stops at 64 refills in flight, and
+        // again once every line of the first 64 has been written and freed
+        agent.refill_hold = 1;
+        start_restore();
+        wait_refill_window("first");
+        agent.refill_hold = 0;
+        wait (l2.data_writes >= 64);
+        agent.refill_hold = 1;
+        wait_refill_window("second");
+        agent.refill_hold = 0;
+        finish_restore(1);
+
         // Restore held west until east_rx_ready falls
         load_restore_case("sparse");
         start_restore();
@@ -836,6 +868,23 @@ module iguana_sre_tb;
         if (stall_cycles < 500)
             fail($sformatf("east_rx_ready held the agent for only %0d cycles", stall_cycles));
         finish_restore(1);
+    endtask
+
+    task automatic wait_refill_window(input string which);
+        int last = -1;
+        int quiet_cycles = 0;
+        int start = cycle;
+
+        wait (agent.refill_requests > 0);
+        while (quiet_cycles < 300 && cycle - start < 60000) begin
+            @(posedge clk_core);
+            quiet_cycles = (agent.refill_requests == last) ? quiet_cycles + 1 : 0;
+            last = agent.refill_requests;
+        end
+        $display("%s refill window: %0d refills in flight", which, refills_in_flight);
+        if (refills_in_flight != 64)
+            fail($sformatf("refill requests stop at %0d in flight (%s window), not 64",
+                           refills_in_flight, which));
     endtask
 
     // ----------------------------------------------------------------

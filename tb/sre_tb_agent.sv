@@ -60,6 +60,7 @@ module sre_tb_agent (
     int refill_single_percent = 0;
     int refill_double_percent = 0;
     bit junk_rx               = 0;
+    bit refill_hold           = 0;
     bit quiet                 = 0;
 
     // ----------------------------------------------------------------
@@ -698,6 +699,8 @@ module sre_tb_agent (
         end
 
         // Refill halves in due order
+        if (refill_hold)
+            return;
         for (int i = 0; i < pending_tag.size(); i++)
             if (pending_due[i] <= cycle) begin
                 due_index = i;
