@@ -719,6 +719,61 @@ module iguana_sre_tb;
         end
     endfunction
 
+    // ----------------------------------------------------------------
+    // Word closing
+    // ----------------------------------------------------------------
+
+    // A word is closed early only when no beat enters the packer in the
+    // next cycle. With an empty ring the beats of consecutive west cycles
+    // enter the packer in consecutive cycles, so an empty beat that opens a
+    // word must share it with the empty beat after it. The packer holds no
+    // word of a larger beat at the first beat of a save, or after three
+    // empty beats in consecutive cycles. Callers keep east_tx_ready high.
+
+    int joins_checked;
+
+    function automatic bit empty_beat(input int beat);
+        return agent.beat_count[beat] == (agent.array_of(beat) == 0 ? 1 : 2);
+    endfunction
+
+    function automatic bit in_step(input int beat);
+        return l2.beat_accept_cycle[beat] == l2.beat_accept_cycle[beat - 1] + 1;
+    endfunction
+
+    function automatic void check_word_joins();
+        for (int b = 0; b < BEATS - 1; b++) begin
+            int array = agent.array_of(b);
+            int word = agent.beat_word_tx[b];
+            int next_word = agent.beat_word_tx[b + 1];
+            int first = b;
+
+            if (array == 1 || agent.array_of(b + 1) != array)
+                continue;
+            if (!empty_beat(b) || !empty_beat(b + 1) || !in_step(b + 1))
+                continue;
+            if (b > 0 && word == agent.beat_word_tx[b - 1])
+                continue;
+
+            while (first > 0 && b - first < 3 && agent.array_of(first - 1) == array
+                   && empty_beat(first - 1) && in_step(first))
+                first--;
+            if (first != 0 && (b - first < 3 ||
+                !east_quiet(l2.beat_accept_cycle[first] - 9, agent.image_word_valid_cycle[next_word] - 1)))
+                continue;
+
+            joins_checked++;
+            if (next_word != word)
+                fail($sformatf("empty beats %0d and %0d, accepted in consecutive cycles, in words %0d and %0d",
+                               b, b + 1, word, next_word));
+        end
+    endfunction
+
+    function automatic void report_joins();
+        if (joins_checked == 0)
+            fail("no pair of empty beats met the conditions of the word-closing check");
+        $display("word closing: %0d pairs of empty beats checked", joins_checked);
+    endfunction
+
     function automatic void report_latency();
         if (save_latency_count == 0 || restore_latency_count == 0)
             fail("no beat met the conditions of the latency bounds");
@@ -770,10 +825,12 @@ module iguana_sre_tb;
         save_cycles = agent.save_last_cycle - agent.save_first_cycle + 1;
         save_words = agent.saved_count + agent.save_line_words;
         measure_save_latency();
+        check_word_joins();
 
         // Compressible save
         load_case("light");
         run_save(1);
+        check_word_joins();
         intake_first = l2.beat_accept_cycle[0];
         intake_last = l2.beat_accept_cycle[0];
         for (int b = 0; b < BEATS; b++) begin
@@ -792,6 +849,7 @@ module iguana_sre_tb;
         measure_restore_latency();
 
         report_latency();
+        report_joins();
         $display("FIGURE save_latency_cycles %0d", save_latency_worst);
         $display("FIGURE restore_latency_cycles %0d", restore_latency_worst);
         $display("FIGURE save_cycles %0d", save_cycles);
@@ -813,10 +871,12 @@ module iguana_sre_tb;
         load_case("sparse");
         run_save(1);
         measure_save_latency();
+        check_word_joins();
         agent.pace_images = 1;
         run_restore(1);
         measure_restore_latency();
         report_latency();
+        report_joins();
     endtask
 
     // ----------------------------------------------------------------
