@@ -479,6 +479,12 @@ of STATUS and the counters. A running operation continues. A command still
 crossing is either executed once or not at all; software can tell which from
 STATUS.
 
+While ``rst_fabric_n`` is low the fabric side takes the core as not running.
+A core reset that has already reached ``clk_fabric`` through its synchroniser
+when ``rst_fabric_n`` is released is therefore not reported in
+IRQ_STATUS.core_reset, and a COMMAND written before that core reset ends
+waits with STATUS.pending set and crosses once the core has left reset.
+
 7. Ordering
 ===========
 

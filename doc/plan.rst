@@ -243,6 +243,11 @@ after release completes. ``ahb_hreadyout`` is high in reset, as AHB-Lite
 requires. Its minimum length is 4 ``clk_fabric`` cycles, which covers the
 two-stage synchroniser into ``clk_core`` (3 core cycles) with margin.
 
+``rst_fabric_n`` also clears the fabric side's copy of the core's running
+state to not running. A fabric reset alone therefore never reports a core
+reset, and a core reset still in progress at its release is not reported
+either.
+
 What a reset of one domain alone does to the handshake and the ports is
 specified in the interface document, section 6.
 

@@ -1221,6 +1221,32 @@ module iguana_sre_tb;
                      status[3] ? "executed" : "dropped");
         end
 
+        // Fabric reset inside a core reset: the core reset is not reported
+        // again, and a command written before the core runs waits for it
+        @(posedge clk_core);
+        #(period_ns * 0.4);
+        assert_core_reset();
+        wait_fabric(8);
+        fabric_reset(4);
+        wait_fabric(4);
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        wait_fabric(8);
+        read_status(status);
+        if (!status[4])
+            fail($sformatf("STATUS %08h: a command written in a core reset did not wait for it",
+                           status));
+        expect_irq_bit(IRQ_CORE_RESET, 0, "core_reset after a fabric reset inside a core reset");
+        @(posedge clk_core);
+        #(period_ns * 0.6);
+        rst_core_n = 1'b1;
+        wait_flush_done();
+        expect_irq_bit(IRQ_CORE_RESET, 0, "core_reset after a fabric reset inside a core reset");
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[IRQ_DONE] == status[IRQ_REJECTED])
+            fail($sformatf("IRQ_STATUS %08h: the waiting command neither done nor rejected", status));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+
         // SAVE crossing cut by a fabric reset is sent at most once
         for (int k = 0; k < 4; k++) begin
             load_case("light");
