@@ -52,7 +52,7 @@ of commit d631ffa; the bench figures come from the sign-off run on commit
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | sign-off on 1516b2a |
 | east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | sign-off on 1516b2a |
 | compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | sign-off on 1516b2a |
-| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; coverage 3 of 3 items; mutants 2 of 2 items, 5 survivors | sign-off on 1516b2a |
+| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 29 of 30 and 19 of 20, 2 survivors | bench, coverage and mutants on 46b8c1f |
 | gate-level runs                 | every run on both netlists | 22 of 22 items                                      | sign-off on 1516b2a |
 
 ## Closed and open
@@ -91,15 +91,22 @@ Open, each with its figure in `signoff/pending`:
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
-* Five mutants survive the bench of commit 1516b2a (the bars still pass):
-  two in the refill slot numbers (slots 32 to 63 are reached only with
-  more than 32 refills in flight; the refill table holds 16 sets and the
-  bench's restore cases have about 1.5 valid ways a set, so runs peak at
-  about 34), one that holds refill-table entry 6 valid (new with that
-  commit's bench, not yet analysed), one in the core-running flag across
-  a fabric reset (the specification does not yet say whether a core reset
-  that overlaps a fabric reset is reported), and one in the compactor's
-  array-change flag (the bench does not model word packing).
+* Two mutants survive the bench of commit 46b8c1f (the bars pass). Neither
+  is equivalent, and neither changes anything that the specification
+  states. Mutant 30 resets the generation of refill slot 59 to 2 instead
+  of 0. The slot is reached (test=backpressure holds 64 refills in
+  flight), but the change shows only in the value of `east_tx_tag` on that
+  slot's refills. Request and returned data use the same generation, so
+  the save agent and the restore see nothing else, and the interface
+  specification leaves tag values to the engine. Mutant 96 holds entry 6
+  of the refill set table valid. From the all-ones start of the mutant
+  runs its count never reaches zero, so the entry is never completed or
+  allocated again and the refill walk holds 15 sets instead of 16. Every
+  restore still completes, and the specification gives no figure for the
+  sets the walk holds. From a start of zeros the entry completes in every
+  cycle and marks set 0 restored, which is why no proof replaces it.
+* The gate-level runs have not been repeated since the bench of commit
+  46b8c1f (refill window, word closing, fabric reset inside a core reset).
 * The full sign-off run of route-1 ended `SIGNOFF FAIL` with 22 checks
   passed and gatesim, structure, routing, drc, lvs, slack and electrical
   failed. gatesim and structure were the project's own faults and pass in
