@@ -564,6 +564,7 @@ module iguana_sre_tb;
         scramble_l2();
         agent.begin_restore();
         l2.begin_restore();
+        peak_refills = 0;
         reg_write(REG_COMMAND, COMMAND_RESTORE);
     endtask
 
@@ -578,8 +579,8 @@ module iguana_sre_tb;
             fail($sformatf("STATUS %08h after the restore", status));
         if (check_registers)
             reg_expect(REG_REFILLS, 32'hFFFF_FFFF, agent.refill_requests, "REFILLS");
-        $display("restore: %0d refills, %0d misses answered, %0d restored", agent.refill_requests,
-                 l2.answers_total, l2.answers_restored);
+        $display("restore: %0d refills, at most %0d in flight, %0d misses answered, %0d restored",
+                 agent.refill_requests, peak_refills, l2.answers_total, l2.answers_restored);
     endtask
 
     task automatic run_restore(input bit check_registers);
@@ -631,6 +632,25 @@ module iguana_sre_tb;
         if (agent.refill_requests != valid_lines)
             fail($sformatf("%0d refills for %0d valid lines", agent.refill_requests, valid_lines));
     endfunction
+
+    // ----------------------------------------------------------------
+    // Refills in flight
+    // ----------------------------------------------------------------
+
+    // A refill is in flight from its REFILL_REQ until its line write is
+    // accepted west. Both counts are taken at the falling edge, when the
+    // agent and the L2 have recorded the transfers of the rising edge.
+
+    int refills_in_flight;
+    int peak_refills;
+
+    always @(negedge clk_core) begin
+        refills_in_flight = agent.refill_requests - l2.data_writes;
+        if (refills_in_flight > peak_refills)
+            peak_refills = refills_in_flight;
+        if (refills_in_flight > 64)
+            fail($sformatf("%0d refills in flight", refills_in_flight));
+    end
 
     // ----------------------------------------------------------------
     // Latency
@@ -699,6 +719,61 @@ module iguana_sre_tb;
         end
     endfunction
 
+    // ----------------------------------------------------------------
+    // Word closing
+    // ----------------------------------------------------------------
+
+    // A word is closed early only when no beat enters the packer in the
+    // next cycle. With an empty ring the beats of consecutive west cycles
+    // enter the packer in consecutive cycles, so an empty beat that opens a
+    // word must share it with the empty beat after it. The packer holds no
+    // word of a larger beat at the first beat of a save, or after three
+    // empty beats in consecutive cycles. Callers keep east_tx_ready high.
+
+    int joins_checked;
+
+    function automatic bit empty_beat(input int beat);
+        return agent.beat_count[beat] == (agent.array_of(beat) == 0 ? 1 : 2);
+    endfunction
+
+    function automatic bit in_step(input int beat);
+        return l2.beat_accept_cycle[beat] == l2.beat_accept_cycle[beat - 1] + 1;
+    endfunction
+
+    function automatic void check_word_joins();
+        for (int b = 0; b < BEATS - 1; b++) begin
+            int array = agent.array_of(b);
+            int word = agent.beat_word_tx[b];
+            int next_word = agent.beat_word_tx[b + 1];
+            int first = b;
+
+            if (array == 1 || agent.array_of(b + 1) != array)
+                continue;
+            if (!empty_beat(b) || !empty_beat(b + 1) || !in_step(b + 1))
+                continue;
+            if (b > 0 && word == agent.beat_word_tx[b - 1])
+                continue;
+
+            while (first > 0 && b - first < 3 && agent.array_of(first - 1) == array
+                   && empty_beat(first - 1) && in_step(first))
+                first--;
+            if (first != 0 && (b - first < 3 ||
+                !east_quiet(l2.beat_accept_cycle[first] - 9, agent.image_word_valid_cycle[next_word] - 1)))
+                continue;
+
+            joins_checked++;
+            if (next_word != word)
+                fail($sformatf("empty beats %0d and %0d, accepted in consecutive cycles, in words %0d and %0d",
+                               b, b + 1, word, next_word));
+        end
+    endfunction
+
+    function automatic void report_joins();
+        if (joins_checked == 0)
+            fail("no pair of empty beats met the conditions of the word-closing check");
+        $display("word closing: %0d pairs of empty beats checked", joins_checked);
+    endfunction
+
     function automatic void report_latency();
         if (save_latency_count == 0 || restore_latency_count == 0)
             fail("no beat met the conditions of the latency bounds");
@@ -750,10 +825,12 @@ module iguana_sre_tb;
         save_cycles = agent.save_last_cycle - agent.save_first_cycle + 1;
         save_words = agent.saved_count + agent.save_line_words;
         measure_save_latency();
+        check_word_joins();
 
         // Compressible save
         load_case("light");
         run_save(1);
+        check_word_joins();
         intake_first = l2.beat_accept_cycle[0];
         intake_last = l2.beat_accept_cycle[0];
         for (int b = 0; b < BEATS; b++) begin
@@ -772,6 +849,7 @@ module iguana_sre_tb;
         measure_restore_latency();
 
         report_latency();
+        report_joins();
         $display("FIGURE save_latency_cycles %0d", save_latency_worst);
         $display("FIGURE restore_latency_cycles %0d", restore_latency_worst);
         $display("FIGURE save_cycles %0d", save_cycles);
@@ -793,10 +871,12 @@ module iguana_sre_tb;
         load_case("sparse");
         run_save(1);
         measure_save_latency();
+        check_word_joins();
         agent.pace_images = 1;
         run_restore(1);
         measure_restore_latency();
         report_latency();
+        report_joins();
     endtask
 
     // ----------------------------------------------------------------
@@ -822,6 +902,18 @@ module iguana_sre_tb;
         wait_done(60000);
         check_save(1);
 
+        // Refill data held: the engine stops at 64 refills in flight, and
+        // again once every line of the first 64 has been written and freed
+        agent.refill_hold = 1;
+        start_restore();
+        wait_refill_window("first");
+        agent.refill_hold = 0;
+        wait (l2.data_writes >= 64);
+        agent.refill_hold = 1;
+        wait_refill_window("second");
+        agent.refill_hold = 0;
+        finish_restore(1);
+
         // Restore held west until east_rx_ready falls
         load_restore_case("sparse");
         start_restore();
@@ -836,6 +928,23 @@ module iguana_sre_tb;
         if (stall_cycles < 500)
             fail($sformatf("east_rx_ready held the agent for only %0d cycles", stall_cycles));
         finish_restore(1);
+    endtask
+
+    task automatic wait_refill_window(input string which);
+        int last = -1;
+        int quiet_cycles = 0;
+        int start = cycle;
+
+        wait (agent.refill_requests > 0);
+        while (quiet_cycles < 300 && cycle - start < 60000) begin
+            @(posedge clk_core);
+            quiet_cycles = (agent.refill_requests == last) ? quiet_cycles + 1 : 0;
+            last = agent.refill_requests;
+        end
+        $display("%s refill window: %0d refills in flight", which, refills_in_flight);
+        if (refills_in_flight != 64)
+            fail($sformatf("refill requests stop at %0d in flight (%s window), not 64",
+                           refills_in_flight, which));
     endtask
 
     // ----------------------------------------------------------------
@@ -1111,6 +1220,32 @@ module iguana_sre_tb;
             $display("fabric reset %0d cycles into a crossing: command %s", k,
                      status[3] ? "executed" : "dropped");
         end
+
+        // Fabric reset inside a core reset: the core reset is not reported
+        // again, and a command written before the core runs waits for it
+        @(posedge clk_core);
+        #(period_ns * 0.4);
+        assert_core_reset();
+        wait_fabric(8);
+        fabric_reset(4);
+        wait_fabric(4);
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        wait_fabric(8);
+        read_status(status);
+        if (!status[4])
+            fail($sformatf("STATUS %08h: a command written in a core reset did not wait for it",
+                           status));
+        expect_irq_bit(IRQ_CORE_RESET, 0, "core_reset after a fabric reset inside a core reset");
+        @(posedge clk_core);
+        #(period_ns * 0.6);
+        rst_core_n = 1'b1;
+        wait_flush_done();
+        expect_irq_bit(IRQ_CORE_RESET, 0, "core_reset after a fabric reset inside a core reset");
+        reg_read(REG_IRQ_STATUS, status);
+        if (status[IRQ_DONE] == status[IRQ_REJECTED])
+            fail($sformatf("IRQ_STATUS %08h: the waiting command neither done nor rejected", status));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
 
         // SAVE crossing cut by a fabric reset is sent at most once
         for (int k = 0; k < 4; k++) begin
