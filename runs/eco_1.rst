@@ -155,8 +155,9 @@ electrical     FAIL 13 of 15           slew/func/SS and slew/shift/SS pass; the 
 =============  ======================  ==============================================================
 
 The hold and slew rows are removed from ``signoff/pending`` and the setup
-row carries the new figure. The other checks were not run on this
-database; those of route-1 stand for the layout, and the routing, drc and
+row carries the new figure. ``--only gatesim`` with the bench of commit
+46b8c1f passed 22 of 22 items (316 s) on the synthesised netlist and this
+run's final netlist. The other checks were not run on this database; those of route-1 stand for the layout, and the routing, drc and
 lvs checks must run again on it before it can replace route-1's.
 
 The failing path, from sign-off's report::

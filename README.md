@@ -55,7 +55,7 @@ the sign-off run on commit 1516b2a.
 | east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | sign-off on 1516b2a |
 | compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | sign-off on 1516b2a |
 | bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 29 of 30 and 19 of 20, 2 survivors | bench, coverage and mutants on 46b8c1f |
-| gate-level runs                 | every run on both netlists | 22 of 22 items                                      | sign-off on 1516b2a |
+| gate-level runs                 | every run on both netlists | 22 of 22 items (synthesised and eco-1 netlists, bench of 46b8c1f) | eco-1, gatesim alone |
 
 ## Closed and open
 
@@ -116,8 +116,6 @@ Open, each with its figure in `signoff/pending`:
   restore still completes, and the specification gives no figure for the
   sets the walk holds. From a start of zeros the entry completes in every
   cycle and marks set 0 restored, which is why no proof replaces it.
-* The gate-level runs have not been repeated since the bench of commit
-  46b8c1f (refill window, word closing, fabric reset inside a core reset).
 * The full sign-off run of route-1 ended `SIGNOFF FAIL` with 22 checks
   passed and gatesim, structure, routing, drc, lvs, slack and electrical
   failed. gatesim and structure were the project's own faults and pass in
