@@ -157,8 +157,15 @@ electrical     FAIL 13 of 15           slew/func/SS and slew/shift/SS pass; the 
 The hold and slew rows are removed from ``signoff/pending`` and the setup
 row carries the new figure. ``--only gatesim`` with the bench of commit
 46b8c1f passed 22 of 22 items (316 s) on the synthesised netlist and this
-run's final netlist. The other checks were not run on this database; those of route-1 stand for the layout, and the routing, drc and
-lvs checks must run again on it before it can replace route-1's.
+run's final netlist. ``--only routing,drc,lvs`` on the same database (own --out): lvs passed
+7 of 7 items (230 s); routing failed 2 of 6 items (1,571 s) and drc 1 of
+4 (1,293 s, M4.S.1, 2 markers), all on one spot, where net21338 runs
+within the end-of-line keep-out of a VDD shape on M4 at (29.60, 75.35) um.
+The router reported no violation at its end, so the marker comes from a
+rule that it does not check against the grid's shapes; route-1 had none.
+Those three items stand in ``signoff/pending``, and the next ECO takes the
+net's wire off and routes it again. The other checks were not run on this
+database.
 
 The failing path, from sign-off's report::
 

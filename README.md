@@ -20,8 +20,9 @@ The design is **not signed off**. It has been taken once through clock
 trees, routing, GDS and the full sign-off run (run route-1), and one routed
 ECO round (run eco-1) has since repaired hold and slew. Setup misses by
 15.9 ps at SS on 22 endpoints in sign-off's timing of the eco-1 database.
-The routing, DRC and LVS findings of that run came from router patches
-that the ECO stage lost; with them kept, routing, drc and lvs pass. Every open item
+The routing, DRC and LVS findings of route-1 came from router patches
+that the ECO stage lost; with them kept, routing, drc and lvs pass on
+route-1, and on eco-1 one M4 spacing fault is open. Every open item
 is listed below and, with its figure, in `signoff/pending`.
 
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
@@ -48,7 +49,7 @@ the sign-off run on commit 1516b2a.
 | SLVT share                      | at most 25%               | 0.2% (320 cells) on the routed netlist               | route-1      |
 | cells outside approved list     | none                      | none on the routed netlist                           | route-1      |
 | signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations | route-1   |
-| DRC and LVS                     | no class beyond a stock block's | none beyond a stock block's in 92 of 456 windows; LVS clean (after the patch fix, section 5.1 of the record) | route-1 |
+| DRC and LVS                     | no class beyond a stock block's | route-1: none beyond a stock block's in 92 of 456 windows, LVS clean; eco-1: M4.S.1 at one spot (2 markers), LVS clean | route-1, eco-1 |
 | static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | route-1      |
 | power at the workload           | recorded                  | 71.8 mW at TT, test=workload activity, macros at their stated power | route-1      |
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | sign-off on 1516b2a |
@@ -88,9 +89,11 @@ Open, each with its figure in `signoff/pending`:
   hold buffers on the trunk of the west_req_ready input and a chain of
   placement buffers in its enable fan-out (`runs/eco_1.rst`, section 5).
   route-1 missed by 23.0 ps on east_tx_ready for the same reason.
-* Only slack and electrical were run on the eco-1 database. Until the
-  rest of sign-off (routing, drc and lvs above all) has run on it, the
-  layout figures in the table are route-1's.
+* On the eco-1 database lvs passes, but routing and drc find one M4
+  spacing fault (net21338 against a VDD shape at 29.60, 75.35 um) that
+  the ECO's reroute left; route-1 had none. Slack, electrical, gatesim,
+  routing, drc and lvs were run on eco-1, and the other checks only on
+  route-1, so the remaining layout figures in the table are route-1's.
 * The routed ECO stage (`flow/eco.tcl`, run eco-1 in `runs/eco_1.rst`) now
   repairs slew, setup and hold on the routed database and reroutes only
   the nets that the repair touched and their neighbours. One round on
@@ -150,9 +153,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 Each stage of the flow reruns when the content of its inputs changes, not
 their dates, and keeps its database in `build/iguana_sre/`. CI runs
 `.ci/run`, which installs missing Debian packages and calls `make ci`.
-A trial of `.ci/run` from a fresh clone of commit 0f09a00 with an empty
-HOME passed in 1,804 s at 6 threads on 15 cores beside other work, over
+A trial of `.ci/run` from a fresh clone of commit 592fb5c with an empty
+HOME passed in 1,949 s at 8 threads on 15 cores beside other work, over
 the 20 minutes aimed at, because placement of 116,000 cells takes most of
-it. The commits after 0f09a00 change only documents and the pending list.
+it. The commits after 592fb5c change only documents and the pending list.
 
 Build results go to `build/`, which is not committed.
