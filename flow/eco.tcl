@@ -40,15 +40,26 @@ proc session {script log} {
   return [expr {[clock seconds] - $start}]
 }
 
-file copy -force $pnr_dir/4_route.odb $pnr_dir/5_eco.odb
-
-set rounds_log [open $report_dir/5_eco_rounds.rpt w]
-puts $rounds_log "Routed ECO rounds of iguana_sre, written by flow/eco.tcl"
-puts $rounds_log [format "margins: setup %s ps, hold %s ps, slew %s%%, capacitance %s%%; at most %d rounds" \
-                    $eco_setup_margin $eco_hold_margin $eco_slew_margin $eco_cap_margin $eco_rounds]
+# ECO_FIRST_ROUND, when above 0, continues the rounds on the 5_eco.odb
+# that the build folder holds, whose earlier rounds are already in the
+# rounds report; a run record says when a database was made so.
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 0}]
+if {$first_round == 0} {
+  file copy -force $pnr_dir/4_route.odb $pnr_dir/5_eco.odb
+  set rounds_log [open $report_dir/5_eco_rounds.rpt w]
+  puts $rounds_log "Routed ECO rounds of iguana_sre, written by flow/eco.tcl"
+} else {
+  if {![file exists $pnr_dir/5_eco.odb]} {
+    error "eco: ECO_FIRST_ROUND is $first_round but $pnr_dir/5_eco.odb is missing"
+  }
+  set rounds_log [open $report_dir/5_eco_rounds.rpt a]
+  puts $rounds_log "continued at round $first_round on the 5_eco.odb of the build folder"
+}
+puts $rounds_log [format "margins: setup %s ps, hold %s ps, slew %s%%, capacitance %s%%; at most %d rounds; repairs by round: %s" \
+                    $eco_setup_margin $eco_hold_margin $eco_slew_margin $eco_cap_margin $eco_rounds $eco_round_repair]
 flush $rounds_log
 
-for {set round 0} {1} {incr round} {
+for {set round $first_round} {1} {incr round} {
   set ::env(ECO_ROUND) $round
   set seconds [session eco_time.tcl $log_dir/5_eco_time$round.log]
   set status_file [open $report_dir/5_eco_round$round.status r]

@@ -2,10 +2,12 @@
 # eco_repair.tcl    Repair and incremental reroute of one ECO round
 # ----------------------------------------------------------------
 
-# Run by eco.tcl after eco_time.tcl. Repairs slew, capacitance, setup
-# and hold on the round's extracted parasitics, legalises only the new
-# and resized cells, and takes the wires off every net whose pins
-# changed or moved. Unchanged nets keep their wires.
+# Run by eco.tcl after eco_time.tcl. A full round repairs slew,
+# capacitance, setup and hold on the round's extracted parasitics,
+# legalises only the new and resized cells, and takes the wires off
+# every net whose pins changed or moved; unchanged nets keep their
+# wires. A vt_swap round repairs setup by threshold-voltage swaps alone
+# and keeps every wire (eco_settings.tcl).
 
 set ::clock_tree_built 1
 set stage_input $::env(PNR_DIR)/5_eco.odb
@@ -13,6 +15,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco_settings.tcl
 
 set round $::env(ECO_ROUND)
+set repair [lindex $eco_round_repair [expr {min($round, [llength $eco_round_repair] - 1)}]]
+if {$repair ni {full vt_swap}} {
+  error "eco_repair: unknown repair '$repair' for round $round"
+}
+puts "eco_repair: round $round, $repair repair"
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers \
@@ -65,19 +72,26 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold  -hold_margin  $eco_hold_margin
+if {$repair eq "full"} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  # Hold repair keeps the setup margin too. Without it, in run eco-1, a
+  # hold buffer on the west_req_ready trunk took 26 ps from paths that
+  # the setup repair had just left at its margin, and setup missed again.
+  repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin
 
-# A resized cell can overlap its neighbours, so it is unlocked too.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED"} continue
-  set name [$inst getName]
-  if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
+  # A resized cell can overlap its neighbours, so it is unlocked too.
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    set name [$inst getName]
+    if {[lindex [dict get $before $name] 3] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  detailed_placement
+} else {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
 }
-detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -85,14 +99,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Footprint of a master: its name without the threshold-voltage suffix,
+# and its size. Flavours of one cell share pins and layout.
+proc footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}] [$master getWidth] [$master getHeight]]
+}
+
 # Nets of new, resized or moved cells, and nets whose pins changed,
 # lose their wires
 set after   [cell_state]
 set changed 0
+set swapped 0
 set nets    [dict create]
 dict for {name state} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   incr changed
+  # A flavour swap in place keeps the cell's wires.
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    if {[lrange $old 0 2] eq [lrange $state 0 2]
+        && [footprint [lindex $old 3]] eq [footprint [lindex $state 3]]} {
+      incr swapped
+      continue
+    }
+  }
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -116,6 +147,12 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
+# The route session takes its work from this list: a routed database
+# also holds nets that never had a wire (a pin that no wire needs to
+# reach), and those are no work for the router.
+set unrouted_file [open $pnr_dir/5_eco_unrouted$round.txt w]
+puts -nonewline $unrouted_file [join [lsort [dict keys $nets]] "\n"]
+close $unrouted_file
 global_route -end_incremental
 
 # The router runs in a session of its own (eco_route.tcl), without the
@@ -124,5 +161,5 @@ global_route -end_incremental
 write_db $pnr_dir/5_eco_repaired.odb
 
 set summary [open $report_dir/5_eco_repair$round.summary w]
-puts $summary [format "cells_changed %d cells_removed %d nets_rerouted %d" $changed $removed [dict size $nets]]
+puts $summary [format "repair %s cells_changed %d flavour_swaps %d cells_removed %d nets_rerouted %d" $repair $changed $swapped $removed [dict size $nets]]
 close $summary

@@ -37,9 +37,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The nets that eco_repair.tcl took the wires off
+set unrouted_file [open $pnr_dir/5_eco_unrouted$round.txt r]
+set unrouted [lsearch -all -inline -not [split [read $unrouted_file] "\n"] {}]
+close $unrouted_file
 set touched [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+foreach name $unrouted {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: net $name of 5_eco_unrouted$round.txt is not in the database"
+  }
   foreach iterm [$net getITerms] {
     dict set touched [[$iterm getInst] getName] [$iterm getInst]
   }
@@ -71,20 +78,26 @@ dict for {name net} $neighbour_nets {
   }
 }
 set summary [open $report_dir/5_eco_route$round.summary w]
-puts $summary [format "cells_on_unrouted_nets %d neighbour_nets_unrouted %d" [dict size $touched] [dict size $neighbour_nets]]
+puts $summary [format "nets_unrouted_by_repair %d cells_on_them %d neighbour_nets_unrouted %d" [llength $unrouted] [dict size $touched] [dict size $neighbour_nets]]
 close $summary
 
 # ----------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------
 
-detailed_route \
-  -output_drc      $report_dir/5_eco_drc_round$round.rpt \
-  -droute_end_iter 64 \
-  -verbose         1
+# A round that left every wire in place (a vt_swap round) has nothing
+# to route, and the router would still visit the whole block.
+if {[llength $unrouted] > 0} {
+  detailed_route \
+    -output_drc      $report_dir/5_eco_drc_round$round.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+} else {
+  puts "eco_route: every net keeps its wires, detailed_route not run"
+}
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
 
 write_db $pnr_dir/5_eco.odb
-file delete $pnr_dir/5_eco_repaired.odb
+file delete $pnr_dir/5_eco_repaired.odb $pnr_dir/5_eco_unrouted$round.txt

@@ -14,6 +14,18 @@ set eco_hold_margin         10
 # Percent of the limit kept free of slew and capacitance misses
 set eco_slew_margin         10
 set eco_cap_margin          10
-# Rounds of repair, reroute and extraction at most. The router's run
-# after a round takes about an hour here, so one round is the default.
-set eco_rounds              1
+# Rounds of repair, reroute and extraction at most.
+set eco_rounds              2
+# Repair of each round, by round number; the last entry serves the
+# rounds after it.
+#   full      slew, setup and hold repair; new and resized cells are
+#             legalised and their nets routed again, which takes the
+#             router over an hour here, since each of its passes visits
+#             the whole block
+#   vt_swap   setup repair by threshold-voltage swaps alone. The kit's
+#             flavours of a cell share its footprint and pins, so no cell
+#             moves and no wire changes.
+# Run eco-1 was one full round and left setup 7.6 ps short in the flow's
+# timing; a second full round was stopped by the router (DRT-1231 on an
+# untouched pin), while swaps of eight cells met the setup margin.
+set eco_round_repair        {full vt_swap}
