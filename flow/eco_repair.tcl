@@ -62,6 +62,12 @@ proc net_state {} {
 remove_fillers
 set before      [cell_state]
 set nets_before [net_state]
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 
 # Every placed cell is locked, so that legalisation moves only the
 # cells that repair adds or resizes.
@@ -141,25 +147,62 @@ dict for {name pins} [net_state] {
   if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
   dict set nets $name [$block findNet $name]
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {$repair eq "vt_swap"} {
+  # repair_timing takes the wires off the nets of every cell that it
+  # swaps, although a swap in place changes no pin: in a run of this
+  # round the swapped cells' 25 nets lost their wires. The swaps are
+  # therefore made again on a fresh copy of the round's database, whose
+  # wires stay as they are, and that copy is written.
+  if {$changed != $swapped || $removed != 0} {
+    error "eco_repair: a vt_swap round changed $changed cells and removed $removed, of which only $swapped are flavour swaps"
+  }
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $stage_input
+  set copy_block [[$copy getChip] getBlock]
+  dict for {name state} $after {
+    if {[dict get $before $name] eq $state} continue
+    set master [$copy findMaster [lindex $state 3]]
+    if {$master eq "NULL" || ![[$copy_block findInst $name] swapMaster $master]} {
+      error "eco_repair: swap of $name to [lindex $state 3] failed in the copy"
+    }
+  }
+  set nets [dict create]
+  set lost 0
+} else {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+
+  # Any net that lost its wire here is routed again, whatever took it.
+  set lost 0
+  dict for {name _} $wired_before {
+    if {[dict exists $nets $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      dict set nets $name $net
+      incr lost
+    }
   }
 }
-# The route session takes its work from this list: a routed database
-# also holds nets that never had a wire (a pin that no wire needs to
-# reach), and those are no work for the router.
+
+# The route session takes its work from this list.
 set unrouted_file [open $pnr_dir/5_eco_unrouted$round.txt w]
 puts -nonewline $unrouted_file [join [lsort [dict keys $nets]] "\n"]
 close $unrouted_file
-global_route -end_incremental
 
 # The router runs in a session of its own (eco_route.tcl), without the
 # timing data and parasitics held here, because its first pass over the
 # block otherwise needs more memory than the machine has.
-write_db $pnr_dir/5_eco_repaired.odb
+if {$repair eq "vt_swap"} {
+  odb::write_db $copy $pnr_dir/5_eco_repaired.odb
+} else {
+  write_db $pnr_dir/5_eco_repaired.odb
+}
 
 set summary [open $report_dir/5_eco_repair$round.summary w]
-puts $summary [format "repair %s cells_changed %d flavour_swaps %d cells_removed %d nets_rerouted %d" $repair $changed $swapped $removed [dict size $nets]]
+puts $summary [format "repair %s cells_changed %d flavour_swaps %d cells_removed %d nets_rerouted %d wires_lost_otherwise %d" $repair $changed $swapped $removed [dict size $nets] $lost]
 close $summary

@@ -98,6 +98,10 @@ if {[llength $unrouted] > 0} {
 filler_placement $filler_masters
 global_connect
 check_placement -verbose
+source $flow_dir/wire_check.tcl
+if {![check_wires $block]} {
+  error "eco_route: signal nets without wires, 5_eco.odb not written"
+}
 
 write_db $pnr_dir/5_eco.odb
 file delete $pnr_dir/5_eco_repaired.odb $pnr_dir/5_eco_unrouted$round.txt

@@ -77,7 +77,8 @@ ROUTE_STAMP        := $(STAMP_DIR)/4_route.sha256
 ROUTE_OUTPUT       := $(PNR_DIR)/4_route.odb
 ROUTE_COMMAND       = $(call openroad_command,route,4_route)
 
-ECO_INPUTS         := $(ROUTE_STAMP) flow/eco.tcl flow/eco_settings.tcl flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl
+ECO_INPUTS         := $(ROUTE_STAMP) flow/eco.tcl flow/eco_settings.tcl flow/eco_time.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+                      flow/wire_check.tcl
 ECO_STAMP          := $(STAMP_DIR)/5_eco.sha256
 ECO_OUTPUT         := $(PNR_DIR)/5_eco.odb
 ECO_COMMAND         = $(call openroad_command,eco,5_eco)
