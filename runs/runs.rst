@@ -24,6 +24,7 @@ route-1  d631ffa  cts     -11.3     -0.01     +4.9       --        --   17,055  
 route-1  d631ffa  groute  -17.9     -0.32     -3.1       0         --   17,205      no overflow; congestion map (route_1.rst)
 route-1  d631ffa  route   -7.8      -0.11     -16.9      0         0    17,205      sign-off: -23.0 ps setup, -1.8 ps hold (route_1.rst)
 eco-1    c2dbc39  eco     -7.6      -0.09     +0.9       --        0    17,383      sign-off: -15.9 ps setup, hold and slew met (eco_1.rst)
+eco-2    a95dfea  eco     +3.3      0         +0.9       --        0    17,383      Vt swaps of 8 cells, no wire changed; sign-off: setup +12.2 ps, hold +1.5 ps, M4 spot open (eco_2.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -37,3 +38,8 @@ M7 straps of f24aa8a) with the flow of d631ffa and the constraints of
 
 eco-1 is one routed ECO round on route-1's database with the ECO stage of
 commit c2dbc39 (``runs/eco_1.rst``).
+
+eco-2 continues eco-1's database with a second ECO round of threshold-
+voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS
+is the rst_fabric_n bound (+3.3 ps), which no repair changes; clk_core's
+worst setup slack in the flow's extraction is +20.5 ps.

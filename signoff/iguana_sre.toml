@@ -194,9 +194,14 @@ name    = "broken_scan_chain"
 build   = "python3 tests/faults/break_scan_chain.py build/iguana_sre/2_place.v build/iguana_sre/scan/chains.txt"
 command = "make scan-sim"
 says    = "7 passed, 1 failed"
+# The sign-off copy of a project over 3 GB leaves out built files over
+# 1 MB; the placed database and netlists are named so that make keeps
+# the placement instead of running it again.
+needs   = ["build/iguana_sre/synth/iguana_sre.v", "build/iguana_sre/1_floorplan.odb", "build/iguana_sre/2_place.odb", "build/iguana_sre/2_place.def", "build/iguana_sre/2_place.v"]
 
 [[fault]]
 name    = "broken_floorplan"
 build   = "PNR_DIR=build/iguana_sre openroad -no_init -exit tests/cases/floorplan_broken.tcl && cp build/iguana_sre/cases/floorplan_broken.odb build/iguana_sre/2_place.odb"
 command = "make check-floorplan"
 says    = "FAIL  "
+needs   = ["build/iguana_sre/synth/iguana_sre.v", "build/iguana_sre/1_floorplan.odb", "build/iguana_sre/2_place.odb", "build/iguana_sre/2_place.def", "build/iguana_sre/2_place.v"]

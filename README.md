@@ -14,16 +14,22 @@ L2's early demand accesses from a 1,024-bit restored-set scoreboard. It is
 one flat block on ASAP7 at 850 MHz with seven SRAM macros, SystemVerilog RTL
 and a small Tcl flow library driven by make.
 
-![Routed iguana_sre, run route-1](runs/route_1/iguana_sre_routed.png)
+![Routed iguana_sre, run eco-2](runs/eco_2/iguana_sre_routed.png)
 
-The design is **not signed off**. It has been taken once through clock
-trees, routing, GDS and the full sign-off run (run route-1), and one routed
-ECO round (run eco-1) has since repaired hold and slew. Setup misses by
-15.9 ps at SS on 22 endpoints in sign-off's timing of the eco-1 database.
-The routing, DRC and LVS findings of route-1 came from router patches
-that the ECO stage lost; with them kept, routing, drc and lvs pass on
-route-1, and on eco-1 one M4 spacing fault is open. Every open item
-is listed below and, with its figure, in `signoff/pending`.
+The design is **not signed off**. It has been taken through clock trees,
+routing, GDS and a full sign-off run (run route-1), then through two
+routed ECO rounds: eco-1 repaired hold and slew, and eco-2 met setup by
+threshold-voltage swaps of eight cells, which changed no wire. The full
+sign-off run on the eco-2 database passed 25 checks, among them setup
+and hold in both modes at every corner, electrical and lvs. It ended
+`SIGNOFF FAIL`, for three reasons: the pending row of the setup miss,
+under which nothing failed any more (removed; `--only slack` then passed
+36 of 36 items); the project's fault cases, whose copies lacked the
+placed database once the build folder passed 3 GB (their `needs` now
+name it, and `--only faults` then passed 4 of 4 items); and, open on the
+pending list, one M4 spacing fault at one spot (net21338 against a VDD
+shape at 29.60, 75.35 um) that eco-1's reroute left, which routing and
+drc report.
 
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
 from then on an RTL change names in its commit the report, review finding
@@ -34,29 +40,31 @@ or failing test that calls for it.
 The figures come from the runs named in the table: route-1 is the first
 full pass (`runs/route_1.rst`), on the RTL of commit 0b6c109 and the flow
 of commit d631ffa; eco-1 is one routed ECO round on its database with the
-ECO stage of commit c2dbc39 (`runs/eco_1.rst`); the bench figures come from
-the sign-off run on commit 1516b2a.
+ECO stage of commit c2dbc39 (`runs/eco_1.rst`); eco-2 is a second round,
+of threshold-voltage swaps, on eco-1's database with the ECO stage of
+commit a95dfea (`runs/eco_2.rst`), and its figures are those of the full
+sign-off run on it.
 
 | Target                          | Specification             | Measured                                             | Run          |
 |---------------------------------|---------------------------|------------------------------------------------------|--------------|
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | -15.9 ps, 22 of 41,781 endpoints (sign-off); -7.6 ps in the flow's own extraction | eco-1 |
-| hold at FF                      | slack at least 0          | +1.5 ps in func and in shift                         | eco-1        |
-| crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +4.4 ps               | route-1      |
-| slew                            | Liberty and SDC limits    | none over 320 ps                                     | eco-1        |
-| cells                           | about 50,000 (ceiling 100,000) | 114,668 synthesised, 128,636 routed             | route-1      |
-| starting utilisation            | 48% after halos           | 48.7% placed, 52.1% routed (cells over core less halos) | place-4, route-1 |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | +12.2 ps (west_req_ready to west_wr_data[424]); +20.5 ps in the flow's own extraction | eco-2 |
+| hold at FF and at every corner | slack at least 0 | +6.9 ps at FF, +1.5 ps at SS, +10.1 ps at TT, in func and in shift | eco-2 |
+| crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +3.6 ps               | eco-2        |
+| slew                            | Liberty and SDC limits    | none over the limits (electrical 13 of 13)           | eco-2        |
+| cells                           | about 50,000 (ceiling 100,000) | 114,668 synthesised, 131,068 routed             | eco-2        |
+| starting utilisation            | 48% after halos           | 48.7% placed, 52.6% routed (cells over core less halos) | place-4, eco-2 |
 | outline                         | height 1.3 x width        | 180.0 x 234.0 um core (1.30)                         | place-4      |
-| SLVT share                      | at most 25%               | 0.2% (320 cells) on the routed netlist               | route-1      |
-| cells outside approved list     | none                      | none on the routed netlist                           | route-1      |
-| signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations | route-1   |
-| DRC and LVS                     | no class beyond a stock block's | route-1: none beyond a stock block's in 92 of 456 windows, LVS clean; eco-1: M4.S.1 at one spot (2 markers), LVS clean | route-1, eco-1 |
-| static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | route-1      |
-| power at the workload           | recorded                  | 71.8 mW at TT, test=workload activity, macros at their stated power | route-1      |
-| save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | sign-off on 1516b2a |
-| east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | sign-off on 1516b2a |
-| compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | sign-off on 1516b2a |
-| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 29 of 30 and 19 of 20, 2 survivors | bench, coverage and mutants on 46b8c1f |
-| gate-level runs                 | every run on both netlists | 22 of 22 items (synthesised and eco-1 netlists, bench of 46b8c1f) | eco-1, gatesim alone |
+| SLVT share                      | at most 25%               | 0.3% (350 cells) on the routed netlist               | eco-2        |
+| cells outside approved list     | none                      | none on the routed netlist (350 SLVT cells, 0.3%)     | eco-2        |
+| signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations | route-1, eco-1 |
+| DRC and LVS                     | no class beyond a stock block's | M4.S.1 at one spot (2 markers, pending) in 92 of 456 windows, nothing else beyond a stock block's; lvs 7 of 7 | eco-2 |
+| static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | eco-2        |
+| power at the workload           | recorded                  | 71.9 mW at TT, test=workload activity, macros at their stated power | eco-2        |
+| save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | eco-2 sign-off |
+| east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | eco-2 sign-off |
+| compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | eco-2 sign-off |
+| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 29 of 30 and 19 of 20, 2 survivors (run on 46b8c1f); the eco-2 sign-off passed bench, coverage and mutants with that bench and the same survivors | 46b8c1f, eco-2 sign-off |
+| gate-level runs                 | every run on both netlists | 22 of 22 items (synthesised and eco-2 netlists)      | eco-2        |
 
 ## Closed and open
 
@@ -70,38 +78,44 @@ Closed:
   and all-ones starts; coverage and mutants pass and run in CI.
 * Synthesis with the approved list, constraints for func and shift,
   placement with scan, clock trees, global route with no overflow, detailed
-  route with no router violation, the final database, SPEF and GDS, and
-  one full sign-off run (route-1). The hand-off views (`make handoff`) were
-  not built in this pass.
-* In that run: lock, size, design, bench, coverage, mutants, equiv, rtl,
-  placement, power, grid, crossings, parasitics, corners, exceptions,
-  clocks, constrained, sdc, ir (VDD 1.14%, VSS 1.02%) and macros passed;
-  structure passed in a run of its own once its allowances were written,
-  and gatesim once the bench stopped judging outputs before reset.
-* The project's own checks on the routed design: the four-state Icarus run
-  (XPROP PASS), the cell report on the routed netlist (0 outside the list,
-  SLVT 0.2%), the floorplan check (60 of 60 items) and the scan shift
-  simulation of the routed netlist (8 of 8 chains).
+  route with no router violation, two routed ECO rounds, the final
+  database, SPEF and GDS, and the hand-off views of eco-2 (`make handoff`:
+  abstract LEF, timing views for the slow and the fast corner, each
+  written in a session with its corner alone, netlist, SDC, SPEF and GDS).
+* The full sign-off run on eco-2 (`runs/eco_2.rst`, section 5): 25 checks
+  passed, and slack in a run of its own once its stale pending row was
+  removed (setup +12.2 ps on clk_core at SS, +3.6 ps on the rst_fabric_n
+  bound, hold +1.5 ps at worst); among the 25, electrical, lvs, ir (VDD
+  1.14%, VSS 1.02%), power (71.9 mW at TT), gatesim, structure, equiv,
+  crossings, bench, coverage, mutants and goals.
+  faults passed 4 of 4 items in a run of its own (1,055 s) once its two
+  fault cases named the placed files that the tool's copies leave out.
+* The project's own checks on eco-2: the cell report on the routed
+  netlist (0 cells outside the list, 350 SLVT cells, 0.3%), the floorplan
+  check (60 of 60 items) and the scan shift simulation of the routed
+  netlist (8 of 8 chains), each run alone on this commit's databases; the
+  four-state Icarus run (XPROP PASS) in the CI trial of commit a95dfea;
+  and the ECO stage's wire check (`flow/wire_check.tcl`), seen failing on
+  a database with 25 unwired nets and passing on eco-1 and eco-2.
 
 Open, each with its figure in `signoff/pending`:
 
-* Setup at SS misses by 15.9 ps on 22 west write-data registers (eco-1):
-  hold buffers on the trunk of the west_req_ready input and a chain of
-  placement buffers in its enable fan-out (`runs/eco_1.rst`, section 5).
-  route-1 missed by 23.0 ps on east_tx_ready for the same reason.
-* On the eco-1 database lvs passes, but routing and drc find one M4
-  spacing fault (net21338 against a VDD shape at 29.60, 75.35 um) that
-  the ECO's reroute left; route-1 had none. Slack, electrical, gatesim,
-  routing, drc and lvs were run on eco-1, and the other checks only on
-  route-1, so the remaining layout figures in the table are route-1's.
-* The routed ECO stage (`flow/eco.tcl`, run eco-1 in `runs/eco_1.rst`) now
-  repairs slew, setup and hold on the routed database and reroutes only
-  the nets that the repair touched and their neighbours. One round on
-  route-1 (2,259 hold buffers, 34 cells resized, 11 slew buffers, routed
-  to 0 violations in 1 h 13 min) took the flow's own extraction from
-  hold -16.9 ps and 9 slew misses to hold +0.9 ps and none, and met the
-  east_tx_ready paths; sign-off then passed hold (+1.5 ps) and slew, and
-  setup moved to the west write-data registers.
+* One M4 spacing fault at one spot: net21338 runs within the end-of-line
+  keep-out of a VDD shape at (29.60, 75.35) um. routing reports it under
+  Lef58EolKeepOut and Metal_Spacing on M4, and drc under M4.S.1 (2
+  markers). eco-1's reroute left it, the router did not report it against
+  the grid's shapes, and route-1 had none. eco-2 changed no wire, so the
+  fault stands; rerouting that net is a routed ECO round, and each such
+  round here has cost over an hour of router time, with a risk of DRT-1231
+  on untouched pins (`runs/eco_2.rst`, section 2).
+* The clean build's ECO stage runs round 0 as a full round whose hold
+  repair now keeps the setup margin, and round 1 as Vt swaps. That
+  sequence has not been run from route-1 as a whole: eco-2's database
+  comes from eco-1's round 0 (commit c2dbc39) and round 1 of commit
+  a95dfea, and `make signoff` has not been run from a clean checkout.
+* Placed timing is -80.8 ps at SS (place-4), short of the -60 ps aimed
+  at for the placed database; the built tree and the repairs after it met
+  it, as the runs above show.
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
@@ -119,17 +133,12 @@ Open, each with its figure in `signoff/pending`:
   restore still completes, and the specification gives no figure for the
   sets the walk holds. From a start of zeros the entry completes in every
   cycle and marks set 0 restored, which is why no proof replaces it.
-* The full sign-off run of route-1 ended `SIGNOFF FAIL` with 22 checks
-  passed and gatesim, structure, routing, drc, lvs, slack and electrical
-  failed. gatesim and structure were the project's own faults and pass in
-  runs of their own after commit 1516b2a. The routing failure (30,016
-  minimum-area and 17,000 corner-spacing markers) came from the ECO stage,
-  which extracted the routed wires before writing its database, and
-  extraction drops the router's patches; `flow/eco.tcl` now writes first.
-  On the database with patches, routing passes 5 of 5 items, and lvs and
-  drc find nothing but stale pending rows, now removed
-  (`runs/route_1.rst`, section 5.1). What still fails on route-1 is slack
-  and electrical.
+* CI takes over the 20 minutes aimed at (below).
+
+Earlier runs: the full sign-off run of route-1 ended `SIGNOFF FAIL`
+(`runs/route_1.rst`, section 5); its own faults were fixed, and its
+slack, hold and slew misses were repaired by eco-1 (hold, slew;
+`runs/eco_1.rst`) and eco-2 (setup).
 
 ## Use
 
@@ -153,9 +162,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 Each stage of the flow reruns when the content of its inputs changes, not
 their dates, and keeps its database in `build/iguana_sre/`. CI runs
 `.ci/run`, which installs missing Debian packages and calls `make ci`.
-A trial of `.ci/run` from a fresh clone of commit 592fb5c with an empty
-HOME passed in 1,949 s at 8 threads on 15 cores beside other work, over
-the 20 minutes aimed at, because placement of 116,000 cells takes most of
-it. The commits after 592fb5c change only documents and the pending list.
+A trial of `.ci/run` from a fresh clone of commit a95dfea with an empty
+HOME passed (8 of 8 steps) in 2,073 s at 6 threads on 15 cores beside
+the eco-2 sign-off run, over the 20 minutes aimed at, because placement
+of 116,000 cells takes most of it (1,413 s of the 1,949 s of a trial of
+commit 592fb5c at 8 threads). The commits after a95dfea change only
+documents and the pending list.
 
 Build results go to `build/`, which is not committed.
