@@ -43,6 +43,20 @@ foreach vt $vt_list {
 # ----------------------------------------------------------------
 
 detailed_placement
+
+# ----------------------------------------------------------------
+# Setup repair on the legal placement
+# ----------------------------------------------------------------
+
+# Ideal clocks here. Run place-4 left 171 endpoints up to 80.8 ps short,
+# nearly all from the walk controller's phase register into the refill
+# slot lookup and the east encode register; the placed database is to
+# come within about 5% of the period, so those paths are repaired now
+# rather than left to the clock-tree stage. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 
