@@ -76,7 +76,39 @@ for {set round $first_round} {1} {incr round} {
   close $summary_file
   flush $rounds_log
 
-  set seconds [session eco_route.tcl $log_dir/5_eco_route$round.log]
+  # The router can stop with DRT-1231 (a pin without an access point)
+  # on a cell that the repair did not touch. The next attempt starts
+  # again from the repaired database, with that cell and the cells that
+  # abut it in its row unrouted as well.
+  set access_file $pnr_dir/5_eco_access$round.txt
+  file delete $access_file
+  for {set attempt 1} {1} {incr attempt} {
+    set log $log_dir/5_eco_route$round[expr {$attempt > 1 ? "_$attempt" : ""}].log
+    set start [clock seconds]
+    set failed [catch {exec $openroad -no_init -exit $flow_dir/eco_route.tcl > $log 2>@1} message]
+    set seconds [expr {[clock seconds] - $start}]
+    if {!$failed} {
+      break
+    }
+    set log_file [open $log r]
+    set pin ""
+    regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log_file] -> pin
+    close $log_file
+    if {$pin eq "" || $attempt >= $eco_route_attempts} {
+      puts $rounds_log [format "round %d route attempt %d (%d s) failed, see %s" $round $attempt $seconds $log]
+      close $rounds_log
+      puts "eco: eco_route.tcl failed, see $log"
+      puts $message
+      exit 1
+    }
+    set instance [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set access [open $access_file a]
+    puts $access $instance
+    close $access
+    puts $rounds_log [format "round %d route attempt %d (%d s) stopped by DRT-1231 on %s" $round $attempt $seconds $pin]
+    flush $rounds_log
+  }
+  file delete $access_file
   puts $rounds_log [format "round %d route (%d s)" $round $seconds]
   flush $rounds_log
 }

@@ -52,6 +52,20 @@ foreach name $unrouted {
   }
 }
 
+# Cells named by an earlier attempt's DRT-1231
+set access_file $pnr_dir/5_eco_access$round.txt
+if {[file exists $access_file]} {
+  set access [open $access_file r]
+  foreach name [lsearch -all -inline -not [split [read $access] "\n"] {}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: cell $name of 5_eco_access$round.txt is not in the database"
+    }
+    dict set touched $name $inst
+  }
+  close $access
+}
+
 set neighbour_nets [dict create]
 dict for {name inst} $touched {
   set box [$inst getBBox]

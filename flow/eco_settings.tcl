@@ -29,3 +29,5 @@ set eco_rounds              2
 # timing; a second full round was stopped by the router (DRT-1231 on an
 # untouched pin), while swaps of eight cells met the setup margin.
 set eco_round_repair        {full vt_swap}
+# Route sessions of a round at most, counting those that DRT-1231 stops
+set eco_route_attempts      2
