@@ -289,6 +289,20 @@ words with the same tag, half 0 and half 1, in either order and possibly
 apart. Both halves carry the same granted state. A received word of a kind
 that the engine does not expect in its phase is discarded.
 
+A refill tag names the line of the line buffer that holds the refill and
+counts the earlier uses of that line. The table gives its fields.
+
+=====  ==========  ===================================================================
+Bits   Field       Meaning
+=====  ==========  ===================================================================
+5:0    line        line-buffer line of the refill, 0 to 63
+7:6    generation  earlier refills on the same line since the last reset of
+                   ``clk_core``, modulo 4
+=====  ==========  ===================================================================
+
+The first refill on each line after a reset of ``clk_core`` therefore carries a
+tag from 0 to 63.
+
 4. Operation
 ============
 
@@ -338,6 +352,12 @@ after its read-back when it has no valid way. A set is never restored while
 the walk still holds it, even when none of its refills is in flight. Refill tags run
 from 0 to 255, and at most 64 refills are in flight, one for each line of
 the line buffer. A tag is free again once its line has been written west.
+
+The walk holds up to 16 sets at a time, each from the cycle in which it is
+picked until it is restored. While it holds fewer than 16 sets and no refill
+request waits for a free tag, it picks the next set without waiting for a
+restore. With refill data held back, fewer than 64 refills in flight and at
+least 16 sets left to refill, the walk therefore comes to rest holding 16 sets.
 
 When both halves of a refill have arrived, the engine writes the line west
 with ``west_wr_state`` equal to the granted state. The save agent grants

@@ -579,8 +579,9 @@ module iguana_sre_tb;
             fail($sformatf("STATUS %08h after the restore", status));
         if (check_registers)
             reg_expect(REG_REFILLS, 32'hFFFF_FFFF, agent.refill_requests, "REFILLS");
-        $display("restore: %0d refills, at most %0d in flight, %0d misses answered, %0d restored",
-                 agent.refill_requests, peak_refills, l2.answers_total, l2.answers_restored);
+        $display("restore: %0d refills, at most %0d in flight and %0d sets held, %0d misses answered, %0d restored",
+                 agent.refill_requests, peak_refills, l2.peak_sets_held, l2.answers_total,
+                 l2.answers_restored);
     endtask
 
     task automatic run_restore(input bit check_registers);
@@ -634,7 +635,7 @@ module iguana_sre_tb;
     endfunction
 
     // ----------------------------------------------------------------
-    // Refills in flight
+    // Refills in flight and sets held
     // ----------------------------------------------------------------
 
     // A refill is in flight from its REFILL_REQ until its line write is
@@ -650,6 +651,8 @@ module iguana_sre_tb;
             peak_refills = refills_in_flight;
         if (refills_in_flight > 64)
             fail($sformatf("%0d refills in flight", refills_in_flight));
+        if (l2.sets_held > 16)
+            fail($sformatf("refill walk holds %0d sets", l2.sets_held));
     end
 
     // ----------------------------------------------------------------
@@ -914,6 +917,21 @@ module iguana_sre_tb;
         agent.refill_hold = 0;
         finish_restore(1);
 
+        // Refill data held on the light image. Its sets have at most three
+        // valid lines, so 16 sets never use up the tags, and the walk comes
+        // to rest holding 16 sets.
+        load_restore_case("light");
+        agent.refill_hold = 1;
+        start_restore();
+        wait_refill_rest();
+        $display("walk at rest: %0d sets held, %0d refills in flight", l2.sets_held,
+                 refills_in_flight);
+        if (l2.sets_held != 16 || refills_in_flight >= 64)
+            fail($sformatf("refill walk at rest holds %0d sets with %0d refills in flight, not 16",
+                           l2.sets_held, refills_in_flight));
+        agent.refill_hold = 0;
+        finish_restore(1);
+
         // Restore held west until east_rx_ready falls
         load_restore_case("sparse");
         start_restore();
@@ -930,7 +948,8 @@ module iguana_sre_tb;
         finish_restore(1);
     endtask
 
-    task automatic wait_refill_window(input string which);
+    // No refill request and no tag read for 300 cycles
+    task automatic wait_refill_rest();
         int last = -1;
         int quiet_cycles = 0;
         int start = cycle;
@@ -938,9 +957,13 @@ module iguana_sre_tb;
         wait (agent.refill_requests > 0);
         while (quiet_cycles < 300 && cycle - start < 60000) begin
             @(posedge clk_core);
-            quiet_cycles = (agent.refill_requests == last) ? quiet_cycles + 1 : 0;
-            last = agent.refill_requests;
+            quiet_cycles = (agent.refill_requests + l2.tag_reads == last) ? quiet_cycles + 1 : 0;
+            last = agent.refill_requests + l2.tag_reads;
         end
+    endtask
+
+    task automatic wait_refill_window(input string which);
+        wait_refill_rest();
         $display("%s refill window: %0d refills in flight", which, refills_in_flight);
         if (refills_in_flight != 64)
             fail($sformatf("refill requests stop at %0d in flight (%s window), not 64",

@@ -99,6 +99,7 @@ module sre_tb_agent (
     bit           restore_active;
     bit           restore_request_seen;
     int           refill_requests;
+    int           buffer_line_refills [64];
     int           refill_count [LINES];
     logic [1:0]   grant [LINES];
     int           refill_set_order [$];
@@ -418,6 +419,8 @@ module sre_tb_agent (
     endfunction
 
     function automatic void note_core_reset();
+        for (int i = 0; i < 64; i++)
+            buffer_line_refills[i] = 0;
         flush_expected = 1;
         flush_reset_cycle = cycle;
         save_active = 0;
@@ -567,6 +570,8 @@ module sre_tb_agent (
     task automatic take_refill_request();
         int line = int'(sampled_east_tx_address[14:1]);
         int tag = int'(sampled_east_tx_tag);
+        int buffer_line = tag % 64;
+        int generation = tag / 64;
         if (!restore_active || image_sending || image_end_pending) begin
             fail("REFILL_REQ outside the refill walk");
             return;
@@ -580,6 +585,13 @@ module sre_tb_agent (
                            saved_state[line]));
         if (tag_busy[tag] != 0)
             fail($sformatf("refill tag %0d reused while in flight", tag));
+
+        // Tag fields
+        if (generation != buffer_line_refills[buffer_line] % 4)
+            fail($sformatf("refill tag %0d has generation %0d after %0d refills on buffer line %0d",
+                           tag, generation, buffer_line_refills[buffer_line], buffer_line));
+        buffer_line_refills[buffer_line]++;
+
         refill_count[line]++;
         if (refill_count[line] > 1)
             fail($sformatf("line %0d refilled twice", line));

@@ -65,6 +65,9 @@ module sre_tb_l2 (
     int line_writes [LINES];
     int set_remaining [1024];
     int set_complete_cycle [1024];
+    bit set_read_back [1024];
+    int sets_held;
+    int peak_sets_held;
     int data_writes;
     int image_writes;
     int tag_reads;
@@ -84,7 +87,10 @@ module sre_tb_l2 (
         for (int s = 0; s < 1024; s++) begin
             set_remaining[s] = -1;
             set_complete_cycle[s] = -1;
+            set_read_back[s] = 0;
         end
+        sets_held = 0;
+        peak_sets_held = 0;
         for (int i = 0; i < LINES; i++)
             line_writes[i] = 0;
         for (int b = 0; b < BEATS; b++) begin
@@ -168,6 +174,16 @@ module sre_tb_l2 (
                 fail("read request with nonzero sampled_west_wr_state");
             if (array == 0)
                 tag_reads++;
+
+            // The walk holds a set from before its read-back until after its
+            // last line write, so this count never exceeds the engine's.
+            if (array == 0 && write_allowed && set_remaining[index] > 0 && !set_read_back[index]) begin
+                set_read_back[index] = 1;
+                sets_held++;
+                if (sets_held > peak_sets_held)
+                    peak_sets_held = sets_held;
+            end
+
             if (array == 0 && readback_misses) begin
                 miss_queue.push_back(index);
                 miss_queue.push_back(index);
@@ -197,8 +213,11 @@ module sre_tb_l2 (
             tag_array[set][32 * way + 30 +: 2] = sampled_west_wr_state;
             if (set_remaining[set] > 0) begin
                 set_remaining[set]--;
-                if (set_remaining[set] == 0)
+                if (set_remaining[set] == 0) begin
                     set_complete_cycle[set] = cycle;
+                    if (set_read_back[set])
+                        sets_held--;
+                end
             end
             return;
         end
@@ -380,9 +399,12 @@ module sre_tb_l2 (
         misses_accepted = 0;
         answers_restored = 0;
         answers_total = 0;
+        sets_held = 0;
+        peak_sets_held = 0;
         for (int s = 0; s < 1024; s++) begin
             set_remaining[s] = -1;
             set_complete_cycle[s] = -1;
+            set_read_back[s] = 0;
         end
     end
 
