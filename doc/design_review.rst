@@ -70,8 +70,9 @@ R4     Four-state Icarus run (``make xprop``): XPROP PASS, no control output unk
        clk_core cycles after reset. test=core_reset passes: a core reset in a save with the east port
        stalled for 300 cycles and read gaps of 30%, and one with 24 refills in flight (48 halves).
 R5     test=backpressure and test=random pass with no word lost. The ready paths at SS: east_tx_ready
-       to the 288-bit transmit register misses by 23.0 ps at sign-off on 150 endpoints (route-1),
-       the enable tree behind three hold buffers; open in ``signoff/pending``.
+       to the 288-bit transmit register missed by 23.0 ps at sign-off on 150 endpoints (route-1),
+       the enable tree behind three hold buffers. After the ECO rounds every clk_core path meets
+       setup at sign-off, the worst at +12.2 ps (west_req_ready to west_wr_data[424], eco-2).
 R7     Global route of route-1: no overflow on M2 to M7, usage at most 48.5% (M3); 9.5% of the
        routing cells over 90%, mostly over the macros; map in ``runs/route_1.rst``.
 R9     test=reset_edges passes: six core resets in a save, 16 to 21 cycles long, at six phases of

@@ -360,3 +360,6 @@ by 80.8 ps at place-4 was repaired by the clock-tree stage, and the misses
 that remain lie in constraints and layout. From the freeze on, every RTL
 change gives in its commit the report, review finding or failing test that
 calls for it, and coverage runs in CI.
+Since commit bb51a10 the placement stage repairs setup on the legal
+placement, which takes the placed database from -83.1 ps to +14.0 ps at
+SS with ideal clocks (run clean-1) without an RTL change.

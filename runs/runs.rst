@@ -25,6 +25,10 @@ route-1  d631ffa  groute  -17.9     -0.32     -3.1       0         --   17,205  
 route-1  d631ffa  route   -7.8      -0.11     -16.9      0         0    17,205      sign-off: -23.0 ps setup, -1.8 ps hold (route_1.rst)
 eco-1    c2dbc39  eco     -7.6      -0.09     +0.9       --        0    17,383      sign-off: -15.9 ps setup, hold and slew met (eco_1.rst)
 eco-2    a95dfea  eco     +3.3      0         +0.9       --        0    17,383      Vt swaps of 8 cells, no wire changed; sign-off: setup +12.2 ps, hold +1.5 ps, M4 spot open (eco_2.rst)
+clean-1  bb51a10  placed  +14.0     0         +0.2       --        --   16,099      setup repair in placement: -83.1 ps to +14.0 ps (clean_1.rst)
+clean-1  bb51a10  cts     -11.3     -0.01     +4.9       --        --   17,055      same as route-1
+clean-1  bb51a10  groute  -17.9     -0.33     -3.1       0         --   17,206      same as route-1
+clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206      ECO round 0 route stopped by DRT-1231, retried (clean_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -38,6 +42,11 @@ M7 straps of f24aa8a) with the flow of d631ffa and the constraints of
 
 eco-1 is one routed ECO round on route-1's database with the ECO stage of
 commit c2dbc39 (``runs/eco_1.rst``).
+
+clean-1 builds every stage from the committed files into an empty build
+folder (``make handoff NUM_THREADS=8``), with the flow of bb51a10 and the
+ECO stage of 0f314fc. Its route row is the ECO stage's first timing of
+the routed database.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

@@ -31,6 +31,14 @@ pending list, one M4 spacing fault at one spot (net21338 against a VDD
 shape at 29.60, 75.35 um) that eco-1's reroute left, which routing and
 drc report.
 
+A clean build of every stage from the committed files (run clean-1,
+`runs/clean_1.rst`) reproduced the placement, clock tree, global route
+and detailed route of route-1, with placement now meeting setup at SS
+(+14.0 ps with ideal clocks). Its ECO stage was stopped once by the
+router (DRT-1231 on an untouched flip-flop) and was routing again when
+the figures below were written, so clean-1 has no final database or
+sign-off run yet.
+
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
 from then on an RTL change names in its commit the report, review finding
 or failing test that calls for it.
@@ -43,10 +51,13 @@ of commit d631ffa; eco-1 is one routed ECO round on its database with the
 ECO stage of commit c2dbc39 (`runs/eco_1.rst`); eco-2 is a second round,
 of threshold-voltage swaps, on eco-1's database with the ECO stage of
 commit a95dfea (`runs/eco_2.rst`), and its figures are those of the full
-sign-off run on it.
+sign-off run on it. clean-1 is the clean build of commit bb51a10's flow
+(`runs/clean_1.rst`), and the bench figures of commit 4ee6b9d come from
+sign-off runs of lock, design, bench, coverage and mutants on it.
 
 | Target                          | Specification             | Measured                                             | Run          |
 |---------------------------------|---------------------------|------------------------------------------------------|--------------|
+| placed setup at SS, ideal clocks | within about 5% of 1,176 ps | +14.0 ps (-83.1 ps before the placement repair; -80.8 ps at place-4) | clean-1 |
 | clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | +12.2 ps (west_req_ready to west_wr_data[424]); +20.5 ps in the flow's own extraction | eco-2 |
 | hold at FF and at every corner | slack at least 0 | +6.9 ps at FF, +1.5 ps at SS, +10.1 ps at TT, in func and in shift | eco-2 |
 | crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +3.6 ps               | eco-2        |
@@ -63,7 +74,7 @@ sign-off run on it.
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | eco-2 sign-off |
 | east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | eco-2 sign-off |
 | compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | eco-2 sign-off |
-| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 29 of 30 and 19 of 20, 2 survivors (run on 46b8c1f); the eco-2 sign-off passed bench, coverage and mutants with that bench and the same survivors | 46b8c1f, eco-2 sign-off |
+| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; lines 100%, branches 99.4%; mutants 30 of 30 and 20 of 20, no survivor | 4ee6b9d |
 | gate-level runs                 | every run on both netlists | 22 of 22 items (synthesised and eco-2 netlists)      | eco-2        |
 
 ## Closed and open
@@ -74,8 +85,12 @@ Closed:
   table with its figures (`doc/design_review.rst`), the restore protocol
   model checks (`doc/restore_protocol.rst`, `make model`) and the full RTL
   at LANES = 16, frozen at commit 0b6c109.
-* The bench: all 11 runs pass on the RTL and on both netlists from random
-  and all-ones starts; coverage and mutants pass and run in CI.
+* The bench: all 11 runs pass on the RTL; coverage and mutants pass and
+  run in CI, and every drawn mutant is caught (commit 4ee6b9d). The bench
+  of commit 46b8c1f also passed on both netlists from random and all-ones
+  starts; gate-level runs of 4ee6b9d's bench have not been made.
+* Placement meets setup at SS with ideal clocks (+14.0 ps, clean-1): the
+  stage ends with a setup repair on the legal placement.
 * Synthesis with the approved list, constraints for func and shift,
   placement with scan, clock trees, global route with no overflow, detailed
   route with no router violation, two routed ECO rounds, the final
@@ -98,7 +113,7 @@ Closed:
   and the ECO stage's wire check (`flow/wire_check.tcl`), seen failing on
   a database with 25 unwired nets and passing on eco-1 and eco-2.
 
-Open, each with its figure in `signoff/pending`:
+Open (the layout fault is also listed in `signoff/pending`):
 
 * One M4 spacing fault at one spot: net21338 runs within the end-of-line
   keep-out of a VDD shape at (29.60, 75.35) um. routing reports it under
@@ -108,31 +123,15 @@ Open, each with its figure in `signoff/pending`:
   fault stands; rerouting that net is a routed ECO round, and each such
   round here has cost over an hour of router time, with a risk of DRT-1231
   on untouched pins (`runs/eco_2.rst`, section 2).
-* The clean build's ECO stage runs round 0 as a full round whose hold
-  repair now keeps the setup margin, and round 1 as Vt swaps. That
-  sequence has not been run from route-1 as a whole: eco-2's database
-  comes from eco-1's round 0 (commit c2dbc39) and round 1 of commit
-  a95dfea, and `make signoff` has not been run from a clean checkout.
-* Placed timing is -80.8 ps at SS (place-4), short of the -60 ps aimed
-  at for the placed database; the built tree and the repairs after it met
-  it, as the runs above show.
+* Run clean-1's ECO stage: round 0 repaired setup, hold (1,696 hold
+  buffers) and slew, then the router stopped with DRT-1231 on an
+  untouched flip-flop after 70 minutes. The stage routes again from the
+  repaired database with that cell and its row neighbours unrouted;
+  its result, the final database, GDS and a full sign-off run of a clean
+  build (`make signoff`) are still to come (`runs/clean_1.rst`, section 4).
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
-* Two mutants survive the bench of commit 46b8c1f (the bars pass). Neither
-  is equivalent, and neither changes anything that the specification
-  states. Mutant 30 resets the generation of refill slot 59 to 2 instead
-  of 0. The slot is reached (test=backpressure holds 64 refills in
-  flight), but the change shows only in the value of `east_tx_tag` on that
-  slot's refills. Request and returned data use the same generation, so
-  the save agent and the restore see nothing else, and the interface
-  specification leaves tag values to the engine. Mutant 96 holds entry 6
-  of the refill set table valid. From the all-ones start of the mutant
-  runs its count never reaches zero, so the entry is never completed or
-  allocated again and the refill walk holds 15 sets instead of 16. Every
-  restore still completes, and the specification gives no figure for the
-  sets the walk holds. From a start of zeros the entry completes in every
-  cycle and marks set 0 restored, which is why no proof replaces it.
 * CI takes over the 20 minutes aimed at (below).
 
 Earlier runs: the full sign-off run of route-1 ended `SIGNOFF FAIL`
@@ -165,8 +164,11 @@ their dates, and keeps its database in `build/iguana_sre/`. CI runs
 A trial of `.ci/run` from a fresh clone of commit a95dfea with an empty
 HOME passed (8 of 8 steps) in 2,073 s at 6 threads on 15 cores beside
 the eco-2 sign-off run, over the 20 minutes aimed at, because placement
-of 116,000 cells takes most of it (1,413 s of the 1,949 s of a trial of
-commit 592fb5c at 8 threads). The commits after a95dfea change only
-documents and the pending list.
+of 116,000 cells takes most of it: 1,331 s in clean-1, of which 739 s
+are the global placer's first timing-driven pass, on one thread. No
+trial of `.ci/run` was made on the later commits, whose changed CI steps
+(placement, early sign-off on the placed database, floorplan check, scan
+shift, bench, coverage and mutants) were run one by one on commit
+4ee6b9d and passed (`runs/clean_1.rst`, section 5).
 
 Build results go to `build/`, which is not committed.
