@@ -30,7 +30,7 @@ place               1,331 s     global and detailed placement, repair, scan stit
 cts                 860 s       trees, macro clock taps, repair on the built tree
 groute              1,124 s     global route, repair on routed parasitics, antennas
 route               6,440 s     detailed route M2 to M7, fillers
-eco                 --          round 0 routing again (section 4)
+eco                 --          round 0 routing again, not ended (section 4)
 final               --          not reached
 ==================  ==========  ====================================================
 
@@ -100,7 +100,7 @@ repair_timing -hold    2,504 endpoints under the 10 ps margin: 1,696 hold buffer
 =====================  ================================================================
 
 The repair took the wires off 5,042 nets, and the route session's rule
-for abutting cells took them off 28,583 more, a quarter of the block.
+for abutting cells took them off 28,577 more, a quarter of the block.
 The router's first pass ended with 54,782 violations (25 min, 44.7 GB
 peak) and the second with 4,831. Eight minutes into the third it
 reported::
@@ -117,9 +117,14 @@ database, with that flip-flop and its row neighbours unrouted as well
 
    round 0 route attempt 1 (4184 s) stopped by DRT-1231 on u_west_port.u_read_data.queue_data\[2\]\[468\]$_DFFE_PP_/SI
 
-The second session was routing when this record was written; its
-outcome, the Vt-swap round, the final database and the GDS of clean-1
-are not recorded here.
+The second session (``logs/5_eco_route0_2.log``, 28,583 nets unrouted
+by the neighbour rule) passed the iteration in which the first had
+stopped. Its first three passes ended with 54,786, 4,825 and 2,861
+violations and no DRT-1231, and it was still routing (its fourth pass,
+about 80 minutes in) when this record was written. Its outcome, the
+Vt-swap round, the final database and the GDS of clean-1 are not
+recorded here, and no figure of clean-1 after detailed route stands
+yet.
 
 5. Sign-off
 ===========
