@@ -30,8 +30,8 @@ place               1,331 s     global and detailed placement, repair, scan stit
 cts                 860 s       trees, macro clock taps, repair on the built tree
 groute              1,124 s     global route, repair on routed parasitics, antennas
 route               6,440 s     detailed route M2 to M7, fillers
-eco                 --          round 0 routing again, not ended (section 4)
-final               --          not reached
+eco                 10,424 s    round 0 routed on its second attempt; round 1 clean
+final               --          not finished when written
 ==================  ==========  ====================================================
 
 2. Placement
@@ -119,18 +119,25 @@ database, with that flip-flop and its row neighbours unrouted as well
 
 The second session (``logs/5_eco_route0_2.log``, 28,583 nets unrouted
 by the neighbour rule) passed the iteration in which the first had
-stopped. Its first three passes ended with 54,786, 4,825 and 2,861
-violations and no DRT-1231, and it was still routing (its fourth pass,
-about 80 minutes in) when this record was written. Its outcome, the
-Vt-swap round, the final database and the GDS of clean-1 are not
-recorded here, and no figure of clean-1 after detailed route stands
-yet.
+stopped and ended with no violation after six passes (54,786, 4,825,
+2,861, 121, 2, 0) in 5,452 s. Its wire check passed (every signal net
+with two or more pins has wires). Round 1 then timed the routed
+database as clean, so the Vt-swap round did not run
+(``reports/5_eco_rounds.rpt``)::
+
+   round 0 route (5452 s)
+   round 1 timing (210 s): setup_wns 2.1 setup_tns 0.0 hold_wns 6.3 hold_tns 0.0 slew_misses 0 cap_misses 0 clean 1
+
+The ECO stage took 10,424 s in all. These are the flow's own figures
+(setup at SS, hold at FF, in the stage's extraction). The final
+database, the GDS and the sign-off run on them were not finished when
+this record was written, so no sign-off figure of clean-1 stands yet.
 
 5. Sign-off
 ===========
 
-No sign-off run was made on this run's databases: the ECO stage had not
-ended when this record was written (section 4). The changes that CI
+No sign-off run was made on this run's databases: the final stage had
+not ended when this record was written (section 4). The changes that CI
 runs were checked on their own instead (``runs/clean_1/``):
 
 =====================================  =====================================================

@@ -28,7 +28,8 @@ eco-2    a95dfea  eco     +3.3      0         +0.9       --        0    17,383  
 clean-1  bb51a10  placed  +14.0     0         +0.2       --        --   16,099      setup repair in placement: -83.1 ps to +14.0 ps (clean_1.rst)
 clean-1  bb51a10  cts     -11.3     -0.01     +4.9       --        --   17,055      same as route-1
 clean-1  bb51a10  groute  -17.9     -0.33     -3.1       0         --   17,206      same as route-1
-clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206      ECO round 0 route stopped by DRT-1231, retried (clean_1.rst)
+clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206      ECO round 0 route stopped by DRT-1231, routed on the retry (clean_1.rst)
+clean-1  0f314fc  eco     +2.1      0         +6.3       --        0    --          one full round, clean in the flow's timing; no sign-off yet (clean_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)

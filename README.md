@@ -35,9 +35,11 @@ A clean build of every stage from the committed files (run clean-1,
 `runs/clean_1.rst`) reproduced the placement, clock tree, global route
 and detailed route of route-1, with placement now meeting setup at SS
 (+14.0 ps with ideal clocks). Its ECO stage was stopped once by the
-router (DRT-1231 on an untouched flip-flop) and was routing again when
-the figures below were written, so clean-1 has no final database or
-sign-off run yet.
+router (DRT-1231 on an untouched flip-flop); the second route session
+ended with no violation, and the flow's own timing then read setup
++2.1 ps at SS and hold +6.3 ps at FF with no slew miss, so the Vt-swap
+round did not run. clean-1's final database, GDS and sign-off run were
+not finished when the figures below were written.
 
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
 from then on an RTL change names in its commit the report, review finding
@@ -123,12 +125,10 @@ Open (the layout fault is also listed in `signoff/pending`):
   fault stands; rerouting that net is a routed ECO round, and each such
   round here has cost over an hour of router time, with a risk of DRT-1231
   on untouched pins (`runs/eco_2.rst`, section 2).
-* Run clean-1's ECO stage: round 0 repaired setup, hold (1,696 hold
-  buffers) and slew, then the router stopped with DRT-1231 on an
-  untouched flip-flop after 70 minutes. The stage routes again from the
-  repaired database with that cell and its row neighbours unrouted;
-  its result, the final database, GDS and a full sign-off run of a clean
-  build (`make signoff`) are still to come (`runs/clean_1.rst`, section 4).
+* Run clean-1: its ECO stage routed clean on the second attempt and met
+  the flow's timing (setup +2.1 ps, hold +6.3 ps), but its final
+  database, GDS and a full sign-off run of a clean build (`make signoff`)
+  are still to come (`runs/clean_1.rst`, section 4).
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
