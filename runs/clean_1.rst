@@ -31,7 +31,7 @@ cts                 860 s       trees, macro clock taps, repair on the built tre
 groute              1,124 s     global route, repair on routed parasitics, antennas
 route               6,440 s     detailed route M2 to M7, fillers
 eco                 10,424 s    round 0 routed on its second attempt; round 1 clean
-final               --          not finished when written
+final               479 s       final database, DEF, netlist, SPEF, drop estimate
 ==================  ==========  ====================================================
 
 2. Placement
@@ -130,14 +130,15 @@ database as clean, so the Vt-swap round did not run
 
 The ECO stage took 10,424 s in all. These are the flow's own figures
 (setup at SS, hold at FF, in the stage's extraction). The final
-database, the GDS and the sign-off run on them were not finished when
-this record was written, so no sign-off figure of clean-1 stands yet.
+stage wrote its database in 479 s. The GDS, the hand-off views and the
+sign-off run on them were not finished when this record was written, so
+no sign-off figure of clean-1 stands yet.
 
 5. Sign-off
 ===========
 
-No sign-off run was made on this run's databases: the final stage had
-not ended when this record was written (section 4). The changes that CI
+No sign-off run was made on this run's databases: the GDS had not been
+written when this record was (section 4). The changes that CI
 runs were checked on their own instead (``runs/clean_1/``):
 
 =====================================  =====================================================

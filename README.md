@@ -38,8 +38,8 @@ and detailed route of route-1, with placement now meeting setup at SS
 router (DRT-1231 on an untouched flip-flop); the second route session
 ended with no violation, and the flow's own timing then read setup
 +2.1 ps at SS and hold +6.3 ps at FF with no slew miss, so the Vt-swap
-round did not run. clean-1's final database, GDS and sign-off run were
-not finished when the figures below were written.
+round did not run. clean-1's final database was written; its GDS and
+sign-off run were not finished when the figures below were written.
 
 The RTL is frozen at commit 0b6c109 (declared at commit a8831f1);
 from then on an RTL change names in its commit the report, review finding
@@ -126,8 +126,8 @@ Open (the layout fault is also listed in `signoff/pending`):
   round here has cost over an hour of router time, with a risk of DRT-1231
   on untouched pins (`runs/eco_2.rst`, section 2).
 * Run clean-1: its ECO stage routed clean on the second attempt and met
-  the flow's timing (setup +2.1 ps, hold +6.3 ps), but its final
-  database, GDS and a full sign-off run of a clean build (`make signoff`)
+  the flow's timing (setup +2.1 ps, hold +6.3 ps), but its GDS
+  and a full sign-off run of a clean build (`make signoff`)
   are still to come (`runs/clean_1.rst`, section 4).
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
