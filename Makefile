@@ -154,8 +154,10 @@ model:
 signoff-ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
+# The full run writes its figures to runs/signoff.csv, which the
+# record check of later runs compares with.
 signoff-full:
-	$(SIGNOFF_RUN) --out $(BUILD)/signoff/$(DESIGN)
+	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(DESIGN)
 
 # Groups run in order and the targets of a group in parallel. A target
 # marked + does not hold back the later groups when it fails.
@@ -165,8 +167,15 @@ ci:
 	    "place +signoff-ci +xprop +check-cells" \
 	    "+early-placed +check-floorplan +scan-sim"
 
-signoff: export SCAN_NETLIST = $(FINAL_NETLIST)
 signoff:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/steps/signoff \
 	    "gds +xprop" \
-	    "+signoff-full +check-floorplan +scan-sim +check-cells-final"
+	    "+signoff-full +check-floorplan +scan-sim-final +check-cells-final"
+
+# The routed netlist's shift is a make of its own, so that SCAN_NETLIST
+# reaches no other step: exported from the signoff target, it reached
+# the sign-off run's fault cases, whose 'make scan-sim' then rebuilt the
+# routed netlist from the placement in the tool's copy of the project.
+.PHONY: scan-sim-final
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST)

@@ -83,12 +83,20 @@ ECO_STAMP          := $(STAMP_DIR)/5_eco.sha256
 ECO_OUTPUT         := $(PNR_DIR)/5_eco.odb
 ECO_COMMAND         = $(call openroad_command,eco,5_eco)
 
-FINAL_INPUTS       := $(ECO_STAMP) flow/final.tcl
+# Vt swaps of clock buffers for the port registers' clock arrival, in
+# two sessions: timing on extracted wires, then the swaps on the
+# database (flow/skew_time.tcl, header).
+SKEW_INPUTS        := $(ECO_STAMP) $(FLOW_SDC_FILES) flow/skew_time.tcl flow/skew.tcl
+SKEW_STAMP         := $(STAMP_DIR)/5_skew.sha256
+SKEW_OUTPUT        := $(PNR_DIR)/5_skew.odb
+SKEW_COMMAND        = $(call openroad_command,skew_time,5_skew_time) && $(call openroad_command,skew,5_skew)
+
+FINAL_INPUTS       := $(SKEW_STAMP) flow/final.tcl
 FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
 FINAL_OUTPUT       := $(PNR_DIR)/final.odb
 FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-.PHONY: floorplan place cts groute route eco final gds handoff check-floorplan scan-sim layout-picture congestion-map
+.PHONY: floorplan place cts groute route eco skew final gds handoff check-floorplan scan-sim layout-picture congestion-map
 
 floorplan: synth cells
 	$(call run_stage,FLOORPLAN,floorplan)
@@ -102,7 +110,9 @@ route: groute
 	$(call run_stage,ROUTE,route)
 eco: route
 	$(call run_stage,ECO,eco)
-final: eco
+skew: eco
+	$(call run_stage,SKEW,skew)
+final: skew
 	$(call run_stage,FINAL,final)
 
 # Prints the input hash of a stage, for example make stage-hash-CTS
