@@ -61,7 +61,8 @@ The table gives, for the rows that a physical run or a bench run settles,
 what was run and what it measured. The bench figures come from the
 sign-off runs of lock, design, bench, coverage and mutants on commits
 5e9b611 and 1516b2a (every run of iguana_sre_tb passed in both); the
-layout figures from run route-1 (``runs/route_1.rst``).
+layout figures from run route-1 for R7 (``runs/route_1.rst``) and from the
+signed-off run clean-1 for R5 (``runs/clean_1.rst``).
 
 =====  =================================================================================================
 No.    Evidence
@@ -71,8 +72,8 @@ R4     Four-state Icarus run (``make xprop``): XPROP PASS, no control output unk
        stalled for 300 cycles and read gaps of 30%, and one with 24 refills in flight (48 halves).
 R5     test=backpressure and test=random pass with no word lost. The ready paths at SS: east_tx_ready
        to the 288-bit transmit register missed by 23.0 ps at sign-off on 150 endpoints (route-1),
-       the enable tree behind three hold buffers. After the ECO rounds every clk_core path meets
-       setup at sign-off, the worst at +12.2 ps (west_req_ready to west_wr_data[424], eco-2).
+       the enable tree behind three hold buffers. In the signed-off clean-1 every clk_core path meets
+       setup at SS, the worst at +3.4 ps (west_req_ready to west_wr_data[424]).
 R7     Global route of route-1: no overflow on M2 to M7, usage at most 48.5% (M3); 9.5% of the
        routing cells over 90%, mostly over the macros; map in ``runs/route_1.rst``.
 R9     test=reset_edges passes: six core resets in a save, 16 to 21 cycles long, at six phases of

@@ -349,6 +349,16 @@ is ``iguana_sre_tb``. Its run ``test=workload`` prints the figures that the
 locked goals read. The block has one level, so flat timing of the routed
 database is the sign-off timing.
 
+Port budgets count from the mean clock arrival at the registers, so the
+registers on port paths must arrive within 5% of the period of that
+mean at every corner. After the routed ECO, the flow's skew stage
+(``flow/skew_time.tcl``) times the database at SS, TT and FF and swaps
+the leaf clock buffers under the branch of any late port register to a
+faster threshold voltage, the whole subtree at once so that its inner
+skew stays; a swap moves no cell and no wire. In run clean-1 it swapped
+18 leaves and took the latest port register of clk_core from 59.1 ps to
+41.2 ps after the mean at TT in sign-off.
+
 10.1 RTL freeze
 ---------------
 

@@ -130,50 +130,136 @@ database as clean, so the Vt-swap round did not run
 
 The ECO stage took 10,424 s in all. These are the flow's own figures
 (setup at SS, hold at FF, in the stage's extraction). The final
-stage wrote its database in 479 s. The GDS, the hand-off views and the
-sign-off run on them were not finished when this record was written, so
-no sign-off figure of clean-1 stands yet.
+stage wrote its database in 479 s. The GDS and the hand-off views followed
+(``make handoff``), and the sign-off runs are in sections 5 and 7.
 
-5. Sign-off
-===========
+5. Sign-off of the ECO database
+===============================
 
-No sign-off run was made on this run's databases: the GDS had not been
-written when this record was (section 4). The changes that CI
-runs were checked on their own instead (``runs/clean_1/``):
+``make signoff NUM_THREADS=8`` on commit 73556c8 found every stage
+current and ran the full sign-off on clean-1's final database with the
+project's own checks beside it. The run ended ``SIGNOFF FAIL``: 26 checks
+passed, and four failed (``runs/clean_1/signoff_full_1.log``)::
 
-=====================================  =====================================================
-Check                                  Result
-=====================================  =====================================================
-``make early-placed`` (placed, 2 thr)  PARTIAL, 5 passed: lock, placement, constrained,
-                                       exceptions, sdc (85,350 timed endpoints)
-``make check-floorplan``               60 passed, 0 failed
-``make scan-sim`` (2_place.v)          8 of 8 chains, 0 wrong bits
-lock, design, bench, coverage          4 passed; bench 15 of 15 items, lines 100%,
-                                       branches 99.4% (bench of commit 4ee6b9d)
-mutants                                30 of 30 and 20 of 20 caught, no survivor
-=====================================  =====================================================
+   FAIL  routing      5 of 7 items passed, 4305 s
+   FAIL  drc          3 of 4 items passed, 1228 s
+   FAIL  clocks       15 of 16 items passed, 3338 s
+           fail port_skew/func/TT/clk_core: 0.059143 ns (at most 0.0588),
+           u_west_port.u_read_data.capture_data[511]$_DFF_P_/CLK at 0.441, mean 0.3818;
+           7 of 1709 port registers over
+   ERROR faults       3 of 4 items passed, 2916 s
+   SIGNOFF FAIL iguana_sre (not signed off): 26 passed; failed: routing, drc, clocks, faults
 
-The bench of commit 4ee6b9d checks two behaviours that the interface
-specification now states (sections 3.6 and 4.3): the generation field of
-a refill tag, which counts earlier refills on the same line-buffer line
-since the last reset of clk_core, and the 16 sets that the refill walk
-holds at rest when refill data is held back. The two mutants that
-survived the earlier bench (generation of slot 59 reset to 2, and set
-table entry 6 stuck valid) fail test=sparse and test=backpressure with
-it. Gate-level runs of that bench were not made.
+=================  =========================================================================
+Check              Finding and what follows
+=================  =========================================================================
+routing, drc       Every item passed (0 router rule violations, 0 opens, 0 shorts; the deck
+                   on 92 of 456 windows with nothing beyond a stock block's). What failed is
+                   the three pending rows of the M4 spot that eco-1's reroute had left:
+                   nothing fails under them in clean-1, so they are removed.
+clocks             The west read capture registers at the north-west corner arrive 59.1 ps
+                   after the mean at TT, 0.3 ps over 5% of the period (57.9 ps at FF and
+                   55.5 ps at SS, both within). Fixed by the skew stage (section 6).
+faults             The scan fault case ran ``make scan-sim`` in the tool's copy of the
+                   project, and ``make signoff`` had exported SCAN_NETLIST (the routed
+                   netlist) to every step, so that make rebuilt the routed netlist from the
+                   placement there; the detailed route was stopped at 29 GB. The routed
+                   shift is now a target of its own (``scan-sim-final``).
+=================  =========================================================================
 
-6. CI
-=====
+The other checks passed, among them slack in both modes at SS, TT and FF
+(setup +3.3 ps on the rst_fabric_n bound, +6.1 ps on clk_core from
+east_tx_ready to east_tx_data[86]; hold +7.4 ps at FF, +9.0 ps at SS),
+electrical, lvs, ir (VDD 1.14%, VSS 1.02%), power (71.9 mW at TT),
+gatesim (22 of 22), equiv, crossings, bench, coverage, mutants and goals.
+The project's own checks beside it passed: the four-state run, the
+floorplan check (60 of 60), the shift of the routed netlist (8 of 8
+chains) and the cell report on the routed netlist.
 
-No trial of ``.ci/run`` was made on this session's commits, because the
-detailed router held 40 to 45 GB of the machine's 47 GB from the end of
-global route on. The CI steps whose inputs changed were run one by one
-instead (section 5), and synthesis, the four-state run and the cell
-report have inputs unchanged since the CI trial of commit a95dfea
-(2,073 s at 6 threads).
+6. Skew stage
+=============
 
-CI stays over the 20 minutes aimed at because of placement. Of its
-1,331 s, 739 s are the first timing-driven pass of the global placer,
-which runs on one thread whatever NUM_THREADS gives. Moving that pass to
-a lower overflow (``-timing_driven_net_reweight_overflow``) is the next
-thing to try, judged on placed slack and run time at placement.
+The late registers share one branch of the clk_core register tree:
+``clkbuf_6_42__f_clk_core_regs`` at (99.4, 191.2) um drives its leaf
+buffers at the west edge, about 95 um away, and the wire and the leaf
+take 110 ps of the TT arrival of ``capture_data[511]``. The tree is that
+of route-1 and eco-2 too; eco-2's routing left it within the limit.
+
+The skew stage (``flow/skew_time.tcl``, ``flow/skew.tcl``, commit
+e5062eb) runs between the ECO stage and the final one. It extracts the
+ECO database, times it at SS, TT and FF, takes each port register's
+offset from its clock's mean arrival as the SDC's port budgets do, and
+for each one over 5% of the period less an 8 ps margin swaps every leaf
+buffer under its branch buffer to a faster threshold voltage. A trial
+that swapped only the leaves of the late registers took FF hold from
++6.3 ps to -1.0 ps on the scan links of the west read queue, which run
+between leaves of that branch; swapping the whole subtree left every
+slack as it was (``reports/5_skew.rpt``)::
+
+   1848 port registers; limit 5% of the period less 8.0 ps
+   before: latest +59.1 ps, earliest -3.0 ps; 148 registers over; slow setup 2.1 hold 9.0;
+           typical setup 53.8 hold 11.1; fast setup 80.5 hold 6.3
+   pass 1: clkbuf_leaf_225_clk_core_regs BUFx8_ASAP7_75t_R -> BUFx8_ASAP7_75t_L
+   ... (18 leaf buffers, 225 and 245 to 264)
+   after: latest +46.5 ps, earliest -3.0 ps; 0 registers over; slow setup 2.1 hold 9.0;
+          typical setup 53.8 hold 11.1; fast setup 80.5 hold 6.3
+
+The stage took 300 s, and the final stage 477 s. The swaps move no cell
+and change no wire.
+
+7. Sign-off after the skew stage
+================================
+
+``make signoff NUM_THREADS=8`` on commit e5062eb ran the skew stage, the
+final stage, the GDS and the hand-off views (section 6), then the full
+sign-off run with the project's own checks beside it, with
+``signoff/pending`` empty. The run ended ``SIGNOFF PASS`` after 5,013 s
+(file dates of its log) (``runs/clean_1/signoff_full_2.log``)::
+
+   PASS  clocks       16 of 16 items passed, 3023 s
+   PASS  routing      5 of 5 items passed, 4029 s
+   PASS  faults       4 of 4 items passed, 980 s
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iguana_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=====================================  ================================================================
+Figure                                 Sign-off of clean-1 after the skew stage
+=====================================  ================================================================
+setup, func and shift, SS              +3.3 ps on the rst_fabric_n bound; +3.4 ps on clk_core
+                                       (west_req_ready to west_wr_data[424]), against +6.1 ps before
+                                       the stage (east_tx_ready to east_tx_data[86])
+hold, func and shift                   +7.4 ps at FF, +9.0 ps at SS, +11.1 ps at TT
+port registers from the mean, clk_core 41.2 ps at TT, 46.5 ps at FF, 34.8 ps at SS (at most 58.8 ps);
+                                       59.1, 57.9 and 55.5 ps before the stage
+port registers from the mean, clk_fab  3.0 ps at every corner (at most 100 ps)
+clock-pin slew at TT                   47.1 ps (at most 60 ps)
+slew and capacitance                   0 pins over at SS, TT and FF (electrical 13 of 13)
+routing, drc, lvs                      5 of 5, 3 of 3 (92 of 456 windows), 7 of 7
+ir                                     VDD 1.14%, VSS 1.02% (at most 3%)
+power                                  71.9 mW at TT, test=workload activity
+gatesim                                22 of 22 items, synthesised and routed netlists
+=====================================  ================================================================
+
+The swaps made the west port's subtree about 13 ps earlier, so its input
+paths from west_req_ready lost about 3 ps of setup and became the worst
+clk_core paths; none failed. The project's own steps of ``make signoff``
+passed: the four-state run (XPROP PASS), the floorplan check (60 of 60),
+the shift of the routed netlist (8 of 8 chains, ``make scan-sim-final``)
+and the cell report on the routed netlist (131,183 standard cells, 0
+outside the approved list, 340 SLVT cells, 0.3%). ``signoff run
+--release`` was not run.
+
+8. CI and placement time
+========================
+
+CI stays over the 20 minutes aimed at because of placement. Of clean-1's
+1,331 s of placement, 739 s are the first timing-driven pass of the
+global placer, which rebuffers every driver on one thread at an
+overflow of 0.63; the second pass, at 0.19, did the same work in 62 s.
+A trial moved the first pass to an overflow of 0.40
+(``-timing_driven_net_reweight_overflow {40 20}``, from clean-1's
+floorplan, 8 threads, beside the first sign-off run): placement took
+1,472 s and ended at +12.8 ps with 115,543 cells, against 1,331 s and
++14.0 ps. The sign-off run shared the cores, so the times compare only
+roughly, but the trial showed no saving, so the placement stage is unchanged, and
+CI's time is listed as open.

@@ -29,7 +29,8 @@ clean-1  bb51a10  placed  +14.0     0         +0.2       --        --   16,099  
 clean-1  bb51a10  cts     -11.3     -0.01     +4.9       --        --   17,055      same as route-1
 clean-1  bb51a10  groute  -17.9     -0.33     -3.1       0         --   17,206      same as route-1
 clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206      ECO round 0 route stopped by DRT-1231, routed on the retry (clean_1.rst)
-clean-1  0f314fc  eco     +2.1      0         +6.3       --        0    --          one full round, clean in the flow's timing; no sign-off yet (clean_1.rst)
+clean-1  0f314fc  eco     +2.1      0         +6.3       --        0    --          one full round, clean in the flow's timing; sign-off: port skew 0.3 ps over at TT (clean_1.rst)
+clean-1  e5062eb  skew    +2.1      0         +6.3       --        0    --          18 leaf clock buffers to LVT; sign-off: SIGNOFF PASS, setup +3.3 ps, hold +7.4 ps (clean_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -47,7 +48,9 @@ commit c2dbc39 (``runs/eco_1.rst``).
 clean-1 builds every stage from the committed files into an empty build
 folder (``make handoff NUM_THREADS=8``), with the flow of bb51a10 and the
 ECO stage of 0f314fc. Its route row is the ECO stage's first timing of
-the routed database.
+the routed database. Its skew row is the skew stage of e5062eb on the ECO
+database (the flow's timing at SS and FF, unchanged by the swaps), and
+the final database after it is the one signed off.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS
