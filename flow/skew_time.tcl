@@ -43,6 +43,10 @@ set skew_margin         8.0
 # share its footprint and pins, so a swap moves no cell and no wire.
 set vt_faster           {R L SL}
 set skew_passes         4
+# SKEW_LEAVES_ONLY=1 swaps only the leaves of the late registers, as the
+# first trial did. It serves to see the stage's slack guard fail; the
+# flow never sets it.
+set skew_leaves_only    [expr {[info exists ::env(SKEW_LEAVES_ONLY)] && $::env(SKEW_LEAVES_ONLY)}]
 # Ports that carry no port budget: clocks, resets (bounded by
 # set_max_delay alone) and the scan ports, which the shift mode times.
 set skew_ports_skipped  {clk_core clk_fabric rst_core_n rst_fabric_n scan_en scan_in* scan_out*}
@@ -250,10 +254,12 @@ set swaps {}
 set block [ord::get_db_block]
 for {set pass 1} {$pass <= $skew_passes} {incr pass} {
   set branches {}
+  set late_leaves {}
   dict for {label entry} [over $offsets] {
     if {[lindex $entry 2] <= 0} continue
     set leaf [driver [dict get $port_registers $label]]
     if {$leaf eq ""} continue
+    dict set late_leaves $leaf 1
     # A buffer's clock comes in on A, a clock gate's on CLK.
     set input [get_pins -quiet $leaf/A]
     if {![llength $input]} { set input [get_pins -quiet $leaf/CLK] }
@@ -264,7 +270,10 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
   set swapped 0
   foreach branch [lsort [dict keys $branches]] {
     set count 0
-    foreach leaf [leaves $branch] { incr count [swap $leaf $pass] }
+    foreach leaf [leaves $branch] {
+      if {$skew_leaves_only && ![dict exists $late_leaves $leaf]} continue
+      incr count [swap $leaf $pass]
+    }
     if {$count == 0} { set count [swap $branch $pass] }
     incr swapped $count
   }
