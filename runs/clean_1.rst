@@ -207,6 +207,19 @@ slack as it was (``reports/5_skew.rpt``)::
 The stage took 300 s, and the final stage 477 s. The swaps move no cell
 and change no wire.
 
+The stage stops with an error where its swaps leave a slack unmet that
+was met before. Run with ``SKEW_LEAVES_ONLY=1`` on clean-1's ECO
+database in a scratch folder, it swapped only the late registers' leaves
+and failed as it should (``runs/clean_1/skew_guard_fail.log``)::
+
+   after: latest +46.1 ps, earliest -3.0 ps; 0 registers over; ... fast setup 80.5 hold -1.0
+   Error: skew_time.tcl, 307 skew: the swaps broke fast hold -1.0 ps (reports/5_skew.rpt)
+
+That setting came with commit f17325a; the stage of that commit,
+rerun in the build folder, chose the same 18 swaps, and the final
+netlist and DEF it led to are the same files, byte for byte, as the ones
+signed off.
+
 7. Sign-off after the skew stage
 ================================
 
