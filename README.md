@@ -39,7 +39,8 @@ The figures come from run clean-1 (`runs/clean_1.rst`): a build of every
 stage from the committed files into an empty build folder, with the
 flow of commit bb51a10, the ECO stage of commit 0f314fc and the skew
 stage of commit e5062eb, and the full sign-off run on its final
-database (section 7). The bench is that of commit 4ee6b9d, unchanged
+database (section 7); the skew stage of commit f17325a, rerun on the
+same ECO database, gave the same final netlist and DEF, byte for byte. The bench is that of commit 4ee6b9d, unchanged
 since. Earlier runs are listed in `runs/runs.rst`.
 
 | Target                          | Specification             | Measured                                             | Run          |
