@@ -97,7 +97,8 @@ Closed:
   netlist (8 of 8 chains) and the cell report on the routed netlist;
   the ECO stage's wire check (`flow/wire_check.tcl`).
 * `make signoff` from an empty build folder: clean-1 was built by
-  `make handoff` into an empty folder, and `make signoff` then found
+  `make handoff` into an empty folder, a second `make handoff` ran the
+  new skew stage and the stages after it, and `make signoff` then found
   every stage current and ran the checks. One uninterrupted run of
   `make signoff` from a fresh checkout has not been made (about seven
   hours here).
