@@ -276,3 +276,10 @@ floorplan, 8 threads, beside the first sign-off run): placement took
 +14.0 ps. The sign-off run shared the cores, so the times compare only
 roughly, but the trial showed no saving, so the placement stage is unchanged, and
 CI's time is listed as open.
+
+Two trials of ``.ci/run`` from a fresh clone with an empty HOME passed
+all 8 steps: commit e5062eb in 1,875 s at 6 threads beside the second
+sign-off run (placement 1,351 s), and commit 3567d2a in 2,250 s at the
+default 8 threads with nothing else running (placement 1,523 s). In
+both, placement ran beside the bench, coverage and mutant runs of the
+same CI step group.

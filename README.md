@@ -140,11 +140,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 Each stage of the flow reruns when the content of its inputs changes, not
 their dates, and keeps its database in `build/iguana_sre/`. CI runs
 `.ci/run`, which installs missing Debian packages and calls `make ci`.
-A trial of `.ci/run` from a fresh clone of commit e5062eb with an empty
-HOME passed (8 of 8 steps) in 1,875 s at 6 threads on 15 cores, beside
-the sign-off run of clean-1. That is over the 20 minutes aimed at,
-because placement of 116,000 cells takes most of it (1,351 s in the
-trial), of which about 740 s are the global placer's first
-timing-driven pass, on one thread.
+A trial of `.ci/run` from a fresh clone of commit 3567d2a with an empty
+HOME passed (8 of 8 steps) in 2,250 s at the default 8 threads on 15
+cores, with the machine otherwise idle; one of commit e5062eb passed in
+1,875 s at 6 threads beside a sign-off run. That is over the 20 minutes
+aimed at, because placement of 116,000 cells takes most of it (1,523 s
+and 1,351 s in the two trials, beside the bench, coverage and mutant
+runs), of which about 740 s are the global placer's first timing-driven
+pass, on one thread.
 
 Build results go to `build/`, which is not committed.
