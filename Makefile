@@ -150,7 +150,7 @@ model:
 # CI and sign-off
 # ----------------------------------------------------------------
 
-.PHONY: ci signoff signoff-ci signoff-full
+.PHONY: ci signoff signoff-ci signoff-full signoff-release
 signoff-ci:
 	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
@@ -158,6 +158,12 @@ signoff-ci:
 # record check of later runs compares with.
 signoff-full:
 	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff/$(DESIGN)
+
+# The release bars on the database that make signoff built: nothing may
+# be pending, and the record check compares the figures with
+# runs/signoff.csv.
+signoff-release:
+	$(SIGNOFF_RUN) --release --out $(BUILD)/signoff/release
 
 # Groups run in order and the targets of a group in parallel. A target
 # marked + does not hold back the later groups when it fails.

@@ -2,9 +2,9 @@
 .. clean_1.rst    Clean build of every stage, synthesis to GDS
 .. ---------------------------------------------------------------
 
-=========================================
+==========================================
 Run clean-1: clean build, synthesis to GDS
-=========================================
+==========================================
 
 1. Run
 ======
@@ -282,4 +282,74 @@ all 8 steps: commit e5062eb in 1,875 s at 6 threads beside the second
 sign-off run (placement 1,351 s), and commit 3567d2a in 2,250 s at the
 default 8 threads with nothing else running (placement 1,523 s). In
 both, placement ran beside the bench, coverage and mutant runs of the
-same CI step group.
+same CI step group. A third trial, of commit dcbc518 at 6 threads beside
+the release run of section 9, passed all 8 steps in 2,031 s (placement 1,459 s).
+
+A profile of the placement stage shows where the first pass goes. The
+stage was run again from clean-1's floorplan database in a scratch
+folder at 4 threads, and ``perf record`` sampled the process for 90 s
+in the first pass, with three ``gdb`` stack samples beside it. Its
+placed DEF is the same file, byte for byte, as clean-1's at 8 threads.
+47% of the samples lie in ``odb::dbNetITermItr::size``, which counts a
+net's pins by walking its list, called from
+``rsz::Rebuffer::fullyRebuffer`` under ``rsz::Resizer::findResizeSlacks``
+and ``gpl::TimingBase::executeTimingDriven``; the next entries are the
+delay calculator's (2% each)::
+
+   47.32%  openroad.bin  [.] odb::dbNetITermItr::size
+    2.28%  openroad.bin  [.] sta::Table::findValueOrder2
+    2.13%  openroad.bin  [.] sta::DmpAlg::findDriverParams
+   #0 odb::dbNetITermItr::size(odb::dbObject*) const ()
+   #1 ?? ()
+   #2 rsz::Rebuffer::fullyRebuffer(sta::Pin*) ()
+   #3 rsz::Resizer::findResizeSlacks(bool) ()
+   #4 gpl::TimingBase::executeTimingDriven(bool) ()
+
+The pass's progress rows came at a steady rate, 10,400 driver pins
+every one to three minutes, from about 15:25 to 15:41 (wall clock of
+the profile run, whose stage took 1,424 s from launch to database, two minutes of it
+with perf and gdb attached), so the time is spread over the drivers rather than
+spent on one large net. The second pass rebuffered as many pins
+(104,972) from 15:43:00 to 15:44:21. The profile names the cost but
+not a setting that removes it. The options that the placer lists
+(``help global_placement``) move the timing-driven passes (the trial
+above), keep their changes only below an overflow, or turn timing-driven
+placement off; none of them names the rebuffering. One scratch run
+tried the last: the same stage with ``global_placement`` without
+``-timing_driven``, from clean-1's floorplan at 4 threads, took 601 s
+against the profile run's 1,424 s, both beside the release run, and ended at setup WNS
+-26.9 ps (TNS -395.2 ps) with 121,329 standard cells, against +14.0 ps
+and 116,168. It comes within 5% of the period, but starts the clock
+tree 41 ps worse with 5,000 more cells, so it was not adopted; it is a
+choice for the next rebuild, with the cost in slack measured at the
+clock tree rather than guessed here. A change to the stage's netlist
+or options changes every database after it, and so waits for a rebuild
+and a sign-off run of its own.
+
+9. Release run
+==============
+
+``signoff run signoff/iguana_sre.toml -j 8 -D build=build --release
+--out build/signoff/release`` (now ``make signoff-release``) ran at
+commit dcbc518 on the build of section 7, with
+``signoff/pending`` empty, from 14:47 to 16:15 (5,256 s), beside the
+profile and placement runs of section 8 and a CI trial. It ended
+``SIGNOFF PASS`` with the release bars (``runs/clean_1/signoff_release.log``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1278 s
+   PASS  clocks       16 of 16 items passed, 3361 s
+   PASS  routing      5 of 5 items passed, 4242 s
+   PASS  faults       4 of 4 items passed, 993 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS iguana_sre: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures equal those of section 7 (setup +3.3 ps, hold +7.4 ps, 71.9
+mW, 85,350 timed endpoints). The one check beyond section 7's 29 is
+record, which section 7's run wrote rather than compared: here it
+compared the run's figures with ``runs/signoff.csv`` (24 of 24). Of
+the 38 input files that the run hashed, 37 are those of section 7; the
+GDS differs only as a file, since it was streamed again from the same
+final database when the skew stage of commit f17325a was rerun
+(section 6), and a GDS header carries the time of writing. The final
+database, DEF and netlist are the same files.

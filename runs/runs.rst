@@ -50,7 +50,9 @@ folder (``make handoff NUM_THREADS=8``), with the flow of bb51a10 and the
 ECO stage of 0f314fc. Its route row is the ECO stage's first timing of
 the routed database. Its skew row is the skew stage of e5062eb on the ECO
 database (the flow's timing at SS and FF, unchanged by the swaps), and
-the final database after it is the one signed off.
+the final database after it is the one signed off. The release run
+(``signoff run --release``) passed on the same final database
+(``runs/clean_1.rst``, section 9).
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

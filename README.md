@@ -18,7 +18,9 @@ and a small Tcl flow library driven by make.
 
 The design is **signed off**: the full sign-off run on the final database
 of run clean-1 ended `SIGNOFF PASS` (29 checks passed; frozen, antenna,
-rebuilt, levels and record had nothing to judge), with no pending row.
+rebuilt, levels and record had nothing to judge), with no pending row,
+and the release run (`signoff run --release`) on the same database ended
+`SIGNOFF PASS` as well (30 checks passed, record among them).
 clean-1 builds every stage from the committed files into an empty build
 folder: synthesis, floorplan with scan, placement (setup met at SS with
 ideal clocks), clock trees, global and detailed route, one routed ECO
@@ -90,7 +92,11 @@ Closed:
   `SIGNOFF PASS`, 29 checks passed, among them slack, clocks,
   electrical, routing, drc, lvs, ir, power, gatesim, structure, equiv,
   crossings, bench, coverage, mutants, faults and goals; its figures
-  are in `runs/signoff.csv`. `signoff run --release` was not run.
+  are in `runs/signoff.csv`.
+* The release run on the same database (`make signoff-release`,
+  `runs/clean_1.rst`, section 9): `SIGNOFF PASS`, 30 checks passed, its
+  figures equal to section 7's and compared with `runs/signoff.csv`
+  (record, 24 of 24).
 * The project's own checks on clean-1, run by `make signoff` beside the
   sign-off run: the four-state Icarus run (XPROP PASS), the floorplan
   check (60 of 60 items), the scan shift simulation of the routed
@@ -111,7 +117,10 @@ Open:
 * CI takes over the 20 minutes aimed at (below): placement of 116,000
   cells takes most of it, and the global placer's first timing-driven
   pass runs on one thread. Moving that pass to a lower overflow saved
-  nothing (`runs/clean_1.rst`, section 8).
+  nothing. A profile puts 47% of that pass in the resizer's rebuffering
+  of every driver; placement without the timing-driven mode took 601 s
+  against 1,424 s at 4 threads but ended at -26.9 ps against +14.0 ps,
+  so it was not adopted (`runs/clean_1.rst`, section 8).
 * Each routed ECO round that adds cells reroutes about a quarter of the
   block (the router's rule for abutting cells) and has twice been
   stopped by DRT-1231 on an untouched pin; the ECO stage now retries
@@ -135,6 +144,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 | `make gds`            | the routed ECO and skew stages, final database, netlist, SPEF and GDS       |
 | `make congestion-map` | the global route's congestion map and its spread                           |
 | `make signoff`        | everything from a clean checkout to GDS, then the full sign-off run (figures to `runs/signoff.csv`) and the project's own checks on the routed netlist |
+| `make signoff-release` | the sign-off run with the release bars on the built database (nothing may be pending), figures compared with `runs/signoff.csv` |
 | `make model`          | the Murphi models of the restore protocol (outside CI)                     |
 
 Each stage of the flow reruns when the content of its inputs changes, not
@@ -143,10 +153,11 @@ their dates, and keeps its database in `build/iguana_sre/`. CI runs
 A trial of `.ci/run` from a fresh clone of commit 3567d2a with an empty
 HOME passed (8 of 8 steps) in 2,250 s at the default 8 threads on 15
 cores, with the machine otherwise idle; one of commit e5062eb passed in
-1,875 s at 6 threads beside a sign-off run. That is over the 20 minutes
-aimed at, because placement of 116,000 cells takes most of it (1,523 s
-and 1,351 s in the two trials, beside the bench, coverage and mutant
-runs), of which about 740 s are the global placer's first timing-driven
-pass, on one thread.
+1,875 s at 6 threads beside a sign-off run, and one of commit dcbc518 in
+2,031 s at 6 threads beside the release run. That is over the 20 minutes
+aimed at, because placement of 116,000 cells takes most of it (1,523 s,
+1,351 s and 1,459 s in the three trials, beside the bench, coverage and
+mutant runs), of which about 740 s are the global placer's first
+timing-driven pass, on one thread.
 
 Build results go to `build/`, which is not committed.
