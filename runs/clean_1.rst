@@ -21,18 +21,18 @@ after DRT-1231 (not triggered in this run). The bench changes of commit
 
 The table gives the stage run times at 8 threads.
 
-==================  ==========  ====================================================
-Stage               Time        Note
-==================  ==========  ====================================================
-synthesis           about 120 s 114,668 cells, the same netlist as place-4
-floorplan           26 s        grid to M9, scan swap, pins
-place               1,331 s     global and detailed placement, repair, scan stitch
-cts                 860 s       trees, macro clock taps, repair on the built tree
-groute              1,124 s     global route, repair on routed parasitics, antennas
-route               6,440 s     detailed route M2 to M7, fillers
-eco                 10,424 s    round 0 routed on its second attempt; round 1 clean
-final               479 s       final database, DEF, netlist, SPEF, drop estimate
-==================  ==========  ====================================================
+==================  ============  ====================================================
+Stage               Time          Note
+==================  ============  ====================================================
+synthesis           about 120 s   114,668 cells, the same netlist as place-4
+floorplan           26 s          grid to M9, scan swap, pins
+place               1,331 s       global and detailed placement, repair, scan stitch
+cts                 860 s         trees, macro clock taps, repair on the built tree
+groute              1,124 s       global route, repair on routed parasitics, antennas
+route               6,440 s       detailed route M2 to M7, fillers
+eco                 10,424 s      round 0 routed on its second attempt; round 1 clean
+final               479 s         final database, DEF, netlist, SPEF, drop estimate
+==================  ============  ====================================================
 
 2. Placement
 ============
@@ -235,23 +235,23 @@ sign-off run with the project's own checks beside it, with
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS iguana_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-=====================================  ================================================================
-Figure                                 Sign-off of clean-1 after the skew stage
-=====================================  ================================================================
-setup, func and shift, SS              +3.3 ps on the rst_fabric_n bound; +3.4 ps on clk_core
-                                       (west_req_ready to west_wr_data[424]), against +6.1 ps before
-                                       the stage (east_tx_ready to east_tx_data[86])
-hold, func and shift                   +7.4 ps at FF, +9.0 ps at SS, +11.1 ps at TT
-port registers from the mean, clk_core 41.2 ps at TT, 46.5 ps at FF, 34.8 ps at SS (at most 58.8 ps);
-                                       59.1, 57.9 and 55.5 ps before the stage
-port registers from the mean, clk_fab  3.0 ps at every corner (at most 100 ps)
-clock-pin slew at TT                   47.1 ps (at most 60 ps)
-slew and capacitance                   0 pins over at SS, TT and FF (electrical 13 of 13)
-routing, drc, lvs                      5 of 5, 3 of 3 (92 of 456 windows), 7 of 7
-ir                                     VDD 1.14%, VSS 1.02% (at most 3%)
-power                                  71.9 mW at TT, test=workload activity
-gatesim                                22 of 22 items, synthesised and routed netlists
-=====================================  ================================================================
+=======================================  ================================================================
+Figure                                   Sign-off of clean-1 after the skew stage
+=======================================  ================================================================
+setup, func and shift, SS                +3.3 ps on the rst_fabric_n bound; +3.4 ps on clk_core
+                                         (west_req_ready to west_wr_data[424]), against +6.1 ps before
+                                         the stage (east_tx_ready to east_tx_data[86])
+hold, func and shift                     +7.4 ps at FF, +9.0 ps at SS, +11.1 ps at TT
+port registers from the mean, clk_core   41.2 ps at TT, 46.5 ps at FF, 34.8 ps at SS (at most 58.8 ps);
+                                         59.1, 57.9 and 55.5 ps before the stage
+port registers from the mean, clk_fab    3.0 ps at every corner (at most 100 ps)
+clock-pin slew at TT                     47.1 ps (at most 60 ps)
+slew and capacitance                     0 pins over at SS, TT and FF (electrical 13 of 13)
+routing, drc, lvs                        5 of 5, 3 of 3 (92 of 456 windows), 7 of 7
+ir                                       VDD 1.14%, VSS 1.02% (at most 3%)
+power                                    71.9 mW at TT, test=workload activity
+gatesim                                  22 of 22 items, synthesised and routed netlists
+=======================================  ================================================================
 
 The swaps made the west port's subtree about 13 ps earlier, so its input
 paths from west_req_ready lost about 3 ps of setup and became the worst
@@ -259,8 +259,8 @@ clk_core paths; none failed. The project's own steps of ``make signoff``
 passed: the four-state run (XPROP PASS), the floorplan check (60 of 60),
 the shift of the routed netlist (8 of 8 chains, ``make scan-sim-final``)
 and the cell report on the routed netlist (131,183 standard cells, 0
-outside the approved list, 340 SLVT cells, 0.3%). ``signoff run
---release`` was not run.
+outside the approved list, 340 SLVT cells, 0.3%). The run with the
+release bars followed on the same database (section 9).
 
 8. CI and placement time
 ========================
