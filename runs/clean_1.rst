@@ -284,8 +284,8 @@ default 8 threads with nothing else running (placement 1,523 s). In
 both, placement ran beside the bench, coverage and mutant runs of the
 same CI step group. A third trial, of commit dcbc518 at 6 threads beside
 the release run of section 9, passed all 8 steps in 2,031 s (placement 1,459 s).
-A fourth, of commit 94c52d1 at the default 8 threads beside two draws of
-the deck at 6 threads (section 9), passed all 8 steps in 1,962 s
+A fourth, of commit 94c52d1 at the default 8 threads beside the draws of
+the deck with seeds 2 and 3 (section 9), passed all 8 steps in 1,962 s
 (placement 1,397 s).
 
 A profile of the placement stage shows where the first pass goes. The
@@ -358,14 +358,16 @@ final database when the skew stage of commit f17325a was rerun
 database, DEF and netlist are the same files.
 
 The deck runs on 92 of the die's 456 windows, drawn by the run's seed.
-Two more draws on the same GDS, ``--only drc --seed 2`` and ``--seed 3``
-at 6 threads (``runs/clean_1/signoff_drc_seed2.log``,
-``runs/clean_1/signoff_drc_seed3.log``), passed as well, with no
-marker outside the rules that stock blocks break::
+Four more draws on the same GDS, ``--only drc --seed N`` for N of 2 to
+5, two at a time at 6 or 7 threads (``runs/clean_1/signoff_drc_seedN.log``),
+passed as well, with no marker outside the rules that stock blocks
+break::
 
    seed 2: PASS  drc  3 of 3 items passed, 799 s  (87068 markers in 16 stock rules)
    seed 3: PASS  drc  3 of 3 items passed, 805 s  (88692 markers in 17 stock rules)
+   seed 4: PASS  drc  3 of 3 items passed, 728 s  (85934 markers in 17 stock rules)
+   seed 5: PASS  drc  3 of 3 items passed, 739 s  (89165 markers in 17 stock rules)
 
-How far the three draws overlap was not measured, so together they
-cover at most 276 of the 456 windows; the rest of the die has not been
-run through the deck.
+How far the five draws overlap was not measured, so together they
+cover at most 460 window draws of the 456 windows, and some windows may
+not have been run through the deck at all.

@@ -60,7 +60,7 @@ since. Earlier runs are listed in `runs/runs.rst`.
 | SLVT share                      | at most 25%               | 0.3% (340 cells) on the routed netlist                      | clean-1      |
 | cells outside approved list     | none                      | none (131,183 standard cells) on the routed netlist                   | clean-1      |
 | signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations, routing 5 of 5 | clean-1 |
-| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows; two more draws of 92 passed, the rest of the die not run), lvs 7 of 7 | clean-1      |
+| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows; four more draws of 92 passed, overlap not measured), lvs 7 of 7 | clean-1      |
 | static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | clean-1        |
 | power at the workload           | recorded                  | 71.9 mW at TT, test=workload activity, macros at their stated power | clean-1 |
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | clean-1      |
@@ -121,6 +121,13 @@ Open:
   of every driver; placement without the timing-driven mode took 601 s
   against 1,424 s at 4 threads but ended at -26.9 ps against +14.0 ps,
   so it was not adopted (`runs/clean_1.rst`, section 8).
+* The deck's DRC runs on drawn windows: five draws of 92 of the 456
+  windows passed on clean-1's GDS (`runs/clean_1.rst`, section 9), but
+  their overlap was not measured, so some windows may never have been
+  run through it.
+* One uninterrupted `make signoff` from a fresh checkout has not been
+  made (about seven hours at 8 threads: route 1 h 50 min, the ECO stage
+  up to 3 h, sign-off 1 h 25 min).
 * Each routed ECO round that adds cells reroutes about a quarter of the
   block (the router's rule for abutting cells) and has twice been
   stopped by DRT-1231 on an untouched pin; the ECO stage now retries
@@ -155,7 +162,7 @@ HOME passed (8 of 8 steps) in 2,250 s at the default 8 threads on 15
 cores, with the machine otherwise idle; one of commit e5062eb passed in
 1,875 s at 6 threads beside a sign-off run, and one of commit dcbc518 in
 2,031 s at 6 threads beside the release run, and one of commit 94c52d1
-in 1,962 s at 8 threads beside two draws of the deck. That is over the
+in 1,962 s at 8 threads beside two draws of the sign-off DRC deck. That is over the
 20 minutes aimed at, because placement of 116,000 cells takes most of it
 (1,523 s, 1,351 s, 1,459 s and 1,397 s in the four trials, beside the
 bench, coverage and mutant runs), of which about 740 s are the global placer's first
