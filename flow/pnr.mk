@@ -178,7 +178,7 @@ check-floorplan: place
 SCAN_NETLIST ?= $(PNR_DIR)/2_place.v
 
 scan-sim: $(SCAN_NETLIST) $(PNR_DIR)/scan/chains.txt
-	tests/scan/run_shift.sh $(SCAN_NETLIST) $(PNR_DIR)/scan/chains.txt $(PNR_DIR)/scan "$(CELL_LIBS)"
+	tests/scan/run_shift.sh $(SCAN_NETLIST) $(PNR_DIR)/scan/chains.txt $(PNR_DIR)/scan "$(CELL_LIBS)" $(NUM_THREADS)
 
 # ----------------------------------------------------------------
 # Congestion map

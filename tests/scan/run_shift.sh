@@ -9,6 +9,7 @@ netlist=$1
 chains=$2
 work=$3
 libs=$4
+jobs=${5:-8}
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$work"
 
@@ -50,6 +51,38 @@ done > "$work/clock_gates.v"
 
 iverilog -g2012 -o "$work/shift.vvp" -I "$work" \
   "$here/scan_shift_tb.sv" "$here/macro_stubs.v" "$work/clock_gates.v" "$work/cells.v" "$netlist"
-vvp -n "$work/shift.vvp" | tee "$work/shift.log"
+
+# One run for each chain, as many at a time as JOBS allows: run K shifts
+# random bits into chain K and zeros into the others, and checks every
+# chain's output. A chain passes when it passed in all eight runs, so a
+# bit lost or crossing into another chain fails it.
+rm -f "$work"/shift_active[0-7].log
+for k in 0 1 2 3 4 5 6 7; do
+  echo "$k"
+done | xargs -P "$jobs" -I{} sh -c 'vvp -n "$1/shift.vvp" +active={} > "$1/shift_active{}.log" 2>&1' sh "$work" || true
+
+for k in 0 1 2 3 4 5 6 7; do
+  grep '^chain [0-9]*: cycle' "$work/shift_active$k.log" | sed "s/^/run $k: /" || true
+done
+
+cat "$work"/shift_active[0-7].log | awk '
+  /^chain [0-9]+: [0-9]+ flip-flops, [0-9]+ bits checked, [0-9]+ wrong$/ {
+    k = $2 + 0
+    seen[k]++
+    length_of[k] = $3
+    checked[k] += $5
+    if (!(k in least) || $5 < least[k]) least[k] = $5
+    wrong[k] += $8
+  }
+  END {
+    passed = 0
+    failed = 0
+    for (k = 0; k < 8; k++) {
+      printf "chain %d: %d flip-flops, %d bits checked in %d of 8 runs, %d wrong\n", k, length_of[k], checked[k], seen[k], wrong[k]
+      if (seen[k] == 8 && length_of[k] > 0 && least[k] >= 64 && wrong[k] == 0) passed++
+      else failed++
+    }
+    printf "%d passed, %d failed\n", passed, failed
+  }' | tee "$work/shift.log"
 
 grep -q '^8 passed, 0 failed$' "$work/shift.log"

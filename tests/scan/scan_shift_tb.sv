@@ -33,6 +33,7 @@ module scan_shift_tb;
   int   checked [CHAINS];
   int   errors  [CHAINS];
   int   seed;
+  int   active;
   int   length;
   logic expected;
   int   passed;
@@ -42,9 +43,19 @@ module scan_shift_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // +active=K drives random bits into chain K alone and zeros into
+    // the others; without it every chain takes random bits. Every
+    // chain's output is checked either way, so a bit that crosses from
+    // one chain into another is seen in both cases.
+    if (!$value$plusargs("active=%d", active)) begin
+      active = -1;
+    end
     for (int k = 0; k < CHAINS; k++) begin
       for (int t = 0; t < CYCLES; t++) begin
         pattern[k][t] = $random(seed) & 1;
+        if (active >= 0 && k != active) begin
+          pattern[k][t] = 1'b0;
+        end
       end
     end
 
