@@ -329,6 +329,43 @@ clock tree rather than guessed here. A change to the stage's netlist
 or options changes every database after it, and so waits for a rebuild
 and a sign-off run of its own.
 
+The placer's log does not say why the first pass costs more than the
+second: both rebuffered about 105,000 driver pins, the first removing
+12,923 buffers and inserting 10,276, the second removing 10,523 and
+inserting 10,157. What differs is the netlist that the first pass
+starts from, the synthesised one, in which ABC's ``buffer -c`` and
+Yosys's ``insbuf`` left about 10,600 buffers. A
+second scratch run (a scratch folder outside the checkout, clean-1's floorplan,
+4 threads, beside two draws of the deck) added ``remove_buffers`` ahead
+of ``global_placement`` and changed nothing else. The resizer removed
+10,607 buffers (RSZ-0026), and the stage took 584 s against the
+profile run's 1,424 s at the same thread count. It ended at setup WNS
++12.4 ps (TNS 0) and hold +0.1 ps with 115,529 standard cells and
+16,011 um2 of standard-cell area (48.4% of the core less halos),
+against clean-1's +14.0 ps, 116,168 cells and 16,099 um2 (48.7%). The
+first timing-driven pass began at an HPWL of 616 mm against 843 mm. The
+trial's placed database passed CI's two placed checks, ``make
+early-placed`` (4 checks passed, 85,350 timed endpoints) and ``make
+check-floorplan`` (60 of 60 items). This
+is the change for the next rebuild: it takes about 800 s off the
+placement stage and so off CI, at a placed slack within 2 ps of
+clean-1's. It was not made in the committed flow, because the route,
+ECO and sign-off that would follow it take about seven hours here
+(route 1 h 47 min, ECO 2 h 54 min and sign-off 1 h 25 min in clean-1),
+and the committed flow is the one that built the signed-off database.
+
+The last step of CI, the scan shift simulation of the placed netlist,
+took 6 min 47 s as one Icarus run of all eight chains (52 s of it
+compiling). It now runs eight times, once for each chain, as many at a
+time as ``NUM_THREADS`` allows: run K shifts random bits into chain K
+and zeros into the others, and checks all eight outputs, so a bit lost
+in a chain or crossing into another still fails. On clean-1's placed
+netlist it took 3 min 10 s at 8 jobs (commit 756fc93), and the netlist
+with chain 3 cut by ``tests/faults/break_scan_chain.py`` gave
+``7 passed, 1 failed`` (34 wrong bits, all in run 3); the sign-off
+tool's fault case ``broken_scan_chain`` passed with it (``--only
+faults``, 4 of 4, 440 s).
+
 9. Release run
 ==============
 
@@ -358,8 +395,8 @@ final database when the skew stage of commit f17325a was rerun
 database, DEF and netlist are the same files.
 
 The deck runs on 92 of the die's 456 windows, drawn by the run's seed.
-Four more draws on the same GDS, ``--only drc --seed N`` for N of 2 to
-5, two at a time at 6 or 7 threads (``runs/clean_1/signoff_drc_seedN.log``),
+Eight more draws on the same GDS, ``--only drc --seed N`` for N of 2 to
+9, two at a time at 5 to 7 threads (``runs/clean_1/signoff_drc_seedN.log``),
 passed as well, with no marker outside the rules that stock blocks
 break::
 
@@ -367,7 +404,22 @@ break::
    seed 3: PASS  drc  3 of 3 items passed, 805 s  (88692 markers in 17 stock rules)
    seed 4: PASS  drc  3 of 3 items passed, 728 s  (85934 markers in 17 stock rules)
    seed 5: PASS  drc  3 of 3 items passed, 739 s  (89165 markers in 17 stock rules)
+   seed 6: PASS  drc  3 of 3 items passed, 694 s  (87392 markers in 16 stock rules)
+   seed 7: PASS  drc  3 of 3 items passed, 724 s  (90073 markers in 18 stock rules)
+   seed 8: PASS  drc  3 of 3 items passed, 911 s  (92213 markers in 16 stock rules)
+   seed 9: PASS  drc  3 of 3 items passed, 922 s  (85958 markers in 17 stock rules)
 
-How far the five draws overlap was not measured, so together they
-cover at most 460 window draws of the 456 windows, and some windows may
-not have been run through the deck at all.
+``scripts/drc_windows.py`` places each window file that the deck ran
+on (``drc/windowN.gds`` of each run's folder) on the die's 19 x 24 grid
+and counts the union (``runs/clean_1/drc_windows.txt``). The nine
+draws overlap heavily, since the draw favours windows that hold more
+signal wires: together they ran the deck on 308 of the 456 windows
+(67.5%), the last draw adding 7. Of the 148 windows never run, 33 lie
+wholly inside a macro's outline (black boxes here), 47 partly over one
+and 68 clear of the macros. Of those 68, 55 lie in the top five and
+bottom seven rows of windows, in the corners and the gap between the
+north macros that the placement left nearly free of cells (the placed
+picture), and 13 among the cell rows between. The draws on those 148 windows
+remain open; more seeds add fewer windows each. The script fails on a
+run folder with no window files and on two files of one run that
+fall on one window (tried on a folder holding one window file twice).

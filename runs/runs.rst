@@ -31,6 +31,7 @@ clean-1  bb51a10  groute  -17.9     -0.33     -3.1       0         --   17,206  
 clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206      ECO round 0 route stopped by DRT-1231, routed on the retry (clean_1.rst)
 clean-1  0f314fc  eco     +2.1      0         +6.3       --        0    --          one full round, clean in the flow's timing; sign-off: port skew 0.3 ps over at TT (clean_1.rst)
 clean-1  e5062eb  skew    +2.1      0         +6.3       --        0    --          18 leaf clock buffers to LVT; sign-off: SIGNOFF PASS, setup +3.3 ps, hold +7.4 ps (clean_1.rst)
+trial-1  23f2dd7  placed  +12.4     0         +0.1       --        --   16,011      remove_buffers before placement: 584 s against 1,424 s; for the next rebuild (clean_1.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -53,6 +54,11 @@ database (the flow's timing at SS and FF, unchanged by the swaps), and
 the final database after it is the one signed off. The release run
 (``signoff run --release``) passed on the same final database
 (``runs/clean_1.rst``, section 9).
+
+trial-1 is a scratch placement, not a build from synthesis: clean-1's
+floorplan database placed at 4 threads by the placement stage of commit
+23f2dd7 with ``remove_buffers`` added before global placement
+(``runs/clean_1.rst``, section 8). The committed flow is unchanged.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

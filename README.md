@@ -60,7 +60,7 @@ since. Earlier runs are listed in `runs/runs.rst`.
 | SLVT share                      | at most 25%               | 0.3% (340 cells) on the routed netlist                      | clean-1      |
 | cells outside approved list     | none                      | none (131,183 standard cells) on the routed netlist                   | clean-1      |
 | signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations, routing 5 of 5 | clean-1 |
-| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows; four more draws of 92 passed, overlap not measured), lvs 7 of 7 | clean-1      |
+| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows; eight more draws passed, nine covering 308 of the 456), lvs 7 of 7 | clean-1      |
 | static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | clean-1        |
 | power at the workload           | recorded                  | 71.9 mW at TT, test=workload activity, macros at their stated power | clean-1 |
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | clean-1      |
@@ -121,10 +121,12 @@ Open:
   of every driver; placement without the timing-driven mode took 601 s
   against 1,424 s at 4 threads but ended at -26.9 ps against +14.0 ps,
   so it was not adopted (`runs/clean_1.rst`, section 8).
-* The deck's DRC runs on drawn windows: five draws of 92 of the 456
-  windows passed on clean-1's GDS (`runs/clean_1.rst`, section 9), but
-  their overlap was not measured, so some windows may never have been
-  run through it.
+* The deck's DRC runs on drawn windows: nine draws of 92 of the 456
+  windows passed on clean-1's GDS, and together they ran the deck on
+  308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
+  148 windows have never been run through it: 33 wholly inside a macro,
+  47 partly over one and 68 clear of the macros, most of those in the
+  cell-free corners (`runs/clean_1.rst`, section 9).
 * One uninterrupted `make signoff` from a fresh checkout has not been
   made (about seven hours at 8 threads: route 1 h 50 min, the ECO stage
   up to 3 h, sign-off 1 h 25 min).
