@@ -365,6 +365,11 @@ with chain 3 cut by ``tests/faults/break_scan_chain.py`` gave
 ``7 passed, 1 failed`` (34 wrong bits, all in run 3); the sign-off
 tool's fault case ``broken_scan_chain`` passed with it (``--only
 faults``, 4 of 4, 440 s).
+A fifth trial of ``.ci/run``, of commit 756fc93 from a fresh clone
+with an empty HOME at 8 threads, beside the placement and clock-tree
+stages of another build, passed all 8 steps in 1,742 s against the
+fourth trial's 1,962 s: placement took 1,392 s, and the scan shift
+ended 3 min 22 s after it, against about 7 min.
 
 9. Release run
 ==============

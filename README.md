@@ -116,11 +116,14 @@ Open:
   nor cut.
 * CI takes over the 20 minutes aimed at (below): placement of 116,000
   cells takes most of it, and the global placer's first timing-driven
-  pass runs on one thread. Moving that pass to a lower overflow saved
-  nothing. A profile puts 47% of that pass in the resizer's rebuffering
-  of every driver; placement without the timing-driven mode took 601 s
-  against 1,424 s at 4 threads but ended at -26.9 ps against +14.0 ps,
-  so it was not adopted (`runs/clean_1.rst`, section 8).
+  pass runs on one thread. A profile puts 47% of that pass in the
+  resizer's rebuffering of every driver. Placement without the
+  timing-driven mode took 601 s but ended at -26.9 ps, so it was not
+  adopted. Removing synthesis's 10,600 buffers before global placement
+  (trial-1) took the stage from 1,424 s to 584 s at 4 threads and ended
+  at +12.4 ps against +14.0 ps; the committed flow keeps the placement
+  that built the signed-off database until a rebuild with that change
+  is routed and signed off (`runs/clean_1.rst`, section 8).
 * The deck's DRC runs on drawn windows: nine draws of 92 of the 456
   windows passed on clean-1's GDS, and together they ran the deck on
   308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
@@ -164,10 +167,14 @@ HOME passed (8 of 8 steps) in 2,250 s at the default 8 threads on 15
 cores, with the machine otherwise idle; one of commit e5062eb passed in
 1,875 s at 6 threads beside a sign-off run, and one of commit dcbc518 in
 2,031 s at 6 threads beside the release run, and one of commit 94c52d1
-in 1,962 s at 8 threads beside two draws of the sign-off DRC deck. That is over the
-20 minutes aimed at, because placement of 116,000 cells takes most of it
-(1,523 s, 1,351 s, 1,459 s and 1,397 s in the four trials, beside the
-bench, coverage and mutant runs), of which about 740 s are the global placer's first
-timing-driven pass, on one thread.
+in 1,962 s at 8 threads beside two draws of the sign-off DRC deck. The
+scan shift simulation, CI's last step, now runs one simulation for each
+chain side by side (3 min 22 s against about 7 min), and a trial of
+commit 756fc93 passed in 1,742 s at 8 threads beside a placement run.
+That is over the 20 minutes aimed at, because placement of 116,000
+cells takes most of it (1,523 s, 1,351 s, 1,459 s, 1,397 s and 1,392 s
+in the five trials, beside the bench, coverage and mutant runs), of
+which about 740 s are the global placer's first timing-driven pass, on
+one thread.
 
 Build results go to `build/`, which is not committed.
