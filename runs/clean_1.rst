@@ -353,6 +353,10 @@ clean-1's. It was not made in the committed flow, because the route,
 ECO and sign-off that would follow it take about seven hours here
 (route 1 h 47 min, ECO 2 h 54 min and sign-off 1 h 25 min in clean-1),
 and the committed flow is the one that built the signed-off database.
+Run trial-2 (``runs/trial_2.rst``) took the change on to a routed
+database: it routed clean, but left the rst_fabric_n bound 2.2 ps short
+in the ECO stage's timing, so the next rebuild needs more than this
+one change.
 
 The last step of CI, the scan shift simulation of the placed netlist,
 took 6 min 47 s as one Icarus run of all eight chains (52 s of it

@@ -32,6 +32,9 @@ clean-1  bb51a10  route   -10.9     -0.22     -7.8       0         0    17,206  
 clean-1  0f314fc  eco     +2.1      0         +6.3       --        0    --          one full round, clean in the flow's timing; sign-off: port skew 0.3 ps over at TT (clean_1.rst)
 clean-1  e5062eb  skew    +2.1      0         +6.3       --        0    --          18 leaf clock buffers to LVT; sign-off: SIGNOFF PASS, setup +3.3 ps, hold +7.4 ps (clean_1.rst)
 trial-1  23f2dd7  placed  +12.4     0         +0.1       --        --   16,011      remove_buffers before placement: 584 s against 1,424 s; for the next rebuild (clean_1.rst)
+trial-2  756fc93  cts     -27.5     -0.08     +5.0       --        --   16,886      trial-1's change built on: 16 ps worse than clean-1 (trial_2.rst)
+trial-2  756fc93  groute  -34.3     -0.36     +4.4       0         --   16,981      no overflow
+trial-2  756fc93  route   -27.2     -0.91     -25.6      0         0    --          ECO starts further off; rst_fabric_n bound -2.2 ps, not adopted (trial_2.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -59,6 +62,9 @@ trial-1 is a scratch placement, not a build from synthesis: clean-1's
 floorplan database placed at 4 threads by the placement stage of commit
 23f2dd7 with ``remove_buffers`` added before global placement
 (``runs/clean_1.rst``, section 8). The committed flow is unchanged.
+trial-2 builds the same change on from placement at 8 threads, in a
+scratch folder with the files of commit 756fc93 and that change
+(``runs/trial_2.rst``); its route row is the ECO stage's first timing.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

@@ -121,9 +121,14 @@ Open:
   timing-driven mode took 601 s but ended at -26.9 ps, so it was not
   adopted. Removing synthesis's 10,600 buffers before global placement
   (trial-1) took the stage from 1,424 s to 584 s at 4 threads and ended
-  at +12.4 ps against +14.0 ps; the committed flow keeps the placement
-  that built the signed-off database until a rebuild with that change
-  is routed and signed off (`runs/clean_1.rst`, section 8).
+  at +12.4 ps against +14.0 ps (`runs/clean_1.rst`, section 8). Built
+  on to a routed database (trial-2, `runs/trial_2.rst`), it routed with
+  no overflow and 0 violations, but reached the ECO stage at setup
+  -27.2 ps and hold -25.6 ps (clean-1: -10.9 and -7.8 ps), with the
+  rst_fabric_n bound at -2.2 ps, which no repair changes. The committed
+  flow keeps the placement that built the signed-off database; the
+  change waits for a rebuild that also places that synchroniser's first
+  stage beside its input buffer.
 * The deck's DRC runs on drawn windows: nine draws of 92 of the 456
   windows passed on clean-1's GDS, and together they ran the deck on
   308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
