@@ -62,7 +62,14 @@ against -7.8 ps, and 40 slew misses against 29
 The worst setup path runs into the line buffer's write data
 (``u_line_buffer.u_ram_low.u_macro/wd_in[249]``), with 58.7 ps on its
 last wire at a slew of 136 ps; the west_wr_data capture registers
-follow at -18 ps. The ECO's repairs act on both kinds.
+follow at -18 ps. Round 0's repair (641 s, ``5_eco_repair0.log``)
+acted on both kinds: it resized 101 cells (84 to a faster Vt), swapped
+pins on 3, and inserted 2,426 hold buffers (+0.7% area), after which
+its own estimate left one setup endpoint failing, the rst_fabric_n
+bound at -2.2 ps, and no hold miss::
+
+   final |       0 |     101 |        0 |      0 |     3 |    +0.0% |   -2.173 |   -52032.5 |       -2.2 |      1 | u_handshake.u_fabric_running_sync.stage\[0\]$_DFF_P_/D
+   round 0 repair (641 s): repair full cells_changed 2552 flavour_swaps 75 cells_removed 0 nets_rerouted 5059 wires_lost_otherwise 201
 
 The rst_fabric_n bound (``set_max_delay -ignore_clock_latency 1176``
 from the port to clk_core) reads -2.2 ps in the ECO's extraction,
@@ -80,10 +87,12 @@ input buffer, or the clk_fabric tree comes out shorter.
 
 The placement change is not adopted yet. It saves about 800 s of every
 placement and CI run, and routes clean, but it leaves the reset bound
-2.2 ps short where no ECO repair reaches, and the ECO starts with four
-times clean-1's setup TNS and three times its hold WNS. The next rebuild
+2.2 ps short where no ECO repair reaches; the ECO's repair met every
+other endpoint in its own estimate, from four times clean-1's setup
+TNS and three times its hold WNS, at 2,426 hold buffers against
+clean-1's 1,696. The next rebuild
 with it needs the synchroniser's first stage placed beside the
 rst_fabric_n input buffer (a placement constraint of the floorplan,
 taken by every later stage), and an ECO run measured against clean-1's
-2 h 54 min. The ECO stage of this build was still running when this
-record was written; its result is not recorded here.
+2 h 54 min. The reroute of this build's round 0 was still running when
+this record was written; its result is not recorded here.
