@@ -77,104 +77,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Footprint of a master: its name without the threshold-voltage suffix,
-# and its size. Flavours of one cell share pins and layout.
-proc footprint {master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}] [$master getWidth] [$master getHeight]]
-}
-
-# Approved masters of the function of a master: the same name up to its
-# drive strength and threshold voltage (BUFx12f_ASAP7_75t_SL gives every
-# approved BUFx*), from the flavours that repair may use. With same_size,
-# only the master's own flavours.
-proc function_masters {master_name same_size} {
-  global dont_use vt_list
-  if {![regexp {^(.*?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $master_name -> base size vt]} {
-    return {}
-  }
-  set pattern [expr {$same_size ? "^${base}${size}_ASAP7_75t_" : "^${base}x\[0-9p\]+f?_ASAP7_75t_"}]
-  set found {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {![regexp -- "$pattern\([join $vt_list |]\)\$" $name]} continue
-      if {$name in $dont_use || $name eq $master_name} continue
-      lappend found $name
-    }
-  }
-  return [lsort -unique $found]
-}
-
-proc endpoint_slack {pin} {
-  set ends [find_timing_paths -to $pin -path_delay max -corner slow]
-  if {[llength $ends] == 0} {
-    error "eco_repair: no setup path ends at [get_full_name $pin]"
-  }
-  return [get_property [lindex $ends 0] slack]
-}
-
-# Setup slack to spare on the other endpoints, and the hold slack
-proc other_setup_tns {pin} {
-  return [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] - min(0.0, [endpoint_slack $pin])}]
-}
-proc hold_wns {} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-# Setup endpoints that repair leaves failing are taken once more, cell by
-# cell along their worst path: each cell on it is tried in every approved
-# master of its function (every flavour only, in a vt_swap round) and
-# keeps the one that gives the endpoint the most slack, provided that no
-# other endpoint loses setup slack and hold gets no worse. repair_timing
-# does not do this for the rst_fabric_n bound, whose path is the port,
-# its input buffer and a synchroniser's first stage: it neither swaps
-# the flip-flop nor finds a faster size of the buffer there (run trial-2,
-# where the bound was left at -2.2 ps). The rounds report lists every
-# change.
-proc size_failing_paths {same_size} {
-  set changes {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -slack_max 0] {
-    set endpoint [get_property $path_end endpoint]
-    set cells {}
-    set names {}
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set cell [get_cells -of_objects $pin]
-      if {[get_full_name $cell] in $names} continue
-      lappend names [get_full_name $cell]
-      lappend cells $cell
-    }
-    foreach cell $cells {
-      set inst [sta::sta_to_db_inst $cell]
-      set name [get_full_name $cell]
-      if {[[$inst getMaster] isBlock]} continue
-      set original  [[$inst getMaster] getName]
-      set best      $original
-      set best_slack [endpoint_slack $endpoint]
-      set tns_limit [other_setup_tns $endpoint]
-      set hold_limit [expr {min(0.0, [hold_wns])}]
-      foreach candidate [function_masters $original $same_size] {
-        if {$same_size && [footprint $candidate] ne [footprint $original]} continue
-        replace_cell $cell $candidate
-        set slack [endpoint_slack $endpoint]
-        if {$slack > $best_slack + 0.05
-            && [other_setup_tns $endpoint] >= $tns_limit - 0.05
-            && [hold_wns] >= $hold_limit - 0.05} {
-          set best $candidate
-          set best_slack $slack
-        }
-      }
-      replace_cell $cell $best
-      if {$best ne $original} {
-        lappend changes [format "%s %s to %s (endpoint %s, %.1f ps)" $name $original $best [get_full_name $endpoint] $best_slack]
-      }
-    }
-  }
-  return $changes
-}
-
 global_route -start_incremental
 if {$repair eq "full"} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -183,7 +85,6 @@ if {$repair eq "full"} {
   # hold buffer on the west_req_ready trunk took 26 ps from paths that
   # the setup repair had just left at its margin, and setup missed again.
   repair_timing -hold  -hold_margin  $eco_hold_margin -setup_margin $eco_setup_margin
-  set path_sizing [size_failing_paths 0]
 
   # A resized cell can overlap its neighbours, so it is unlocked too.
   foreach inst [$block getInsts] {
@@ -196,16 +97,19 @@ if {$repair eq "full"} {
   detailed_placement
 } else {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap
-  set path_sizing [size_failing_paths 1]
-}
-foreach change $path_sizing {
-  puts "eco_repair: path sizing: $change"
 }
 check_placement -verbose
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# Footprint of a master: its name without the threshold-voltage suffix,
+# and its size. Flavours of one cell share pins and layout.
+proc footprint {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}] [$master getWidth] [$master getHeight]]
 }
 
 # Nets of new, resized or moved cells, and nets whose pins changed,
@@ -300,8 +204,5 @@ if {$repair eq "vt_swap"} {
 }
 
 set summary [open $report_dir/5_eco_repair$round.summary w]
-puts $summary [format "repair %s cells_changed %d flavour_swaps %d cells_removed %d nets_rerouted %d wires_lost_otherwise %d path_sizing %d" $repair $changed $swapped $removed [dict size $nets] $lost [llength $path_sizing]]
-foreach change $path_sizing {
-  puts $summary "path sizing: $change"
-}
+puts $summary [format "repair %s cells_changed %d flavour_swaps %d cells_removed %d nets_rerouted %d wires_lost_otherwise %d" $repair $changed $swapped $removed [dict size $nets] $lost]
 close $summary

@@ -16,11 +16,6 @@ set block [ord::get_db_block]
 # to the last scan flip-flop without it.
 set_max_fanout $max_fanout [current_design]
 
-# Synthesis leaves about 10,600 buffers (ABC's buffer -c and insbuf).
-# Removing them before global placement cut the stage from 1,424 s to
-# 584 s at 4 threads, at a placed slack within 2 ps (run trial-1).
-remove_buffers
-
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------
