@@ -34,7 +34,8 @@ clean-1  e5062eb  skew    +2.1      0         +6.3       --        0    --      
 trial-1  23f2dd7  placed  +12.4     0         +0.1       --        --   16,011      remove_buffers before placement: 584 s against 1,424 s; for the next rebuild (clean_1.rst)
 trial-2  756fc93  cts     -27.5     -0.08     +5.0       --        --   16,886      trial-1's change built on: 16 ps worse than clean-1 (trial_2.rst)
 trial-2  756fc93  groute  -34.3     -0.36     +4.4       0         --   16,981      no overflow
-trial-2  756fc93  route   -27.2     -0.91     -25.6      0         0    --          ECO starts further off; rst_fabric_n bound -2.2 ps, not adopted (trial_2.rst)
+trial-2  756fc93  route   -27.2     -0.91     -25.6      0         0    --          ECO starts further off; rst_fabric_n bound -2.2 ps, which no repair changed (trial_2.rst)
+trial-2  ba34be6  eco     +5.4      0         +6.0       --        0    --          path sizing took the rst_fabric_n bound to +5.7 ps; skew stage swapped nothing; sign-off: SIGNOFF FAIL, clock-pin slew at TT 73.7 ps on 2 registers; reverted (trial_2.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -65,6 +66,12 @@ floorplan database placed at 4 threads by the placement stage of commit
 trial-2 builds the same change on from placement at 8 threads, in a
 scratch folder with the files of commit 756fc93 and that change
 (``runs/trial_2.rst``); its route row is the ECO stage's first timing.
+Its eco row is the ECO stage of commit ba34be6, which took the placement
+change into the committed flow with a path sizing step in the ECO; the
+skew and final stages followed. The full sign-off run on its final
+database passed 28 checks and failed clocks, on the clock-pin slew of
+two registers at TT, and commit c3e5b50 reverted ba34be6; clean-1's
+database stays the signed-off one.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

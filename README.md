@@ -121,14 +121,18 @@ Open:
   timing-driven mode took 601 s but ended at -26.9 ps, so it was not
   adopted. Removing synthesis's 10,600 buffers before global placement
   (trial-1) took the stage from 1,424 s to 584 s at 4 threads and ended
-  at +12.4 ps against +14.0 ps (`runs/clean_1.rst`, section 8). Built
-  on to a routed database (trial-2, `runs/trial_2.rst`), it routed with
-  no overflow and 0 violations, but reached the ECO stage at setup
-  -27.2 ps and hold -25.6 ps (clean-1: -10.9 and -7.8 ps), with the
-  rst_fabric_n bound at -2.2 ps, which no repair changes. The committed
-  flow keeps the placement that built the signed-off database; the
-  change waits for a rebuild that also places that synchroniser's first
-  stage beside its input buffer.
+  at +12.4 ps against +14.0 ps (`runs/clean_1.rst`, section 8). Run
+  trial-2 (`runs/trial_2.rst`) built it on to GDS with a path sizing
+  step in the routed ECO (commit ba34be6), which took the rst_fabric_n
+  bound from -2.2 ps to +4.4 ps in sign-off; CI with that placement
+  took 1,037 s. Its full sign-off run passed 28 checks and failed
+  clocks: two registers' clock pins reach 73.7 and 70.8 ps of slew at
+  TT against 60 ps, one of them sitting straight on a long
+  second-level net of the expander queue's gated clock. Commit c3e5b50
+  reverted ba34be6, so the committed flow is the one that built the
+  signed-off database. The change waits for a rebuild from the clock
+  tree on with a clock-pin slew limit in the clock tree stage and a
+  flow check of clock-pin slew at TT (about 6 h 30 min with sign-off).
 * The deck's DRC runs on drawn windows: nine draws of 92 of the 456
   windows passed on clean-1's GDS, and together they ran the deck on
   308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
@@ -180,6 +184,8 @@ That is over the 20 minutes aimed at, because placement of 116,000
 cells takes most of it (1,523 s, 1,351 s, 1,459 s, 1,397 s and 1,392 s
 in the five trials, beside the bench, coverage and mutant runs), of
 which about 740 s are the global placer's first timing-driven pass, on
-one thread.
+one thread. With trial-2's placement, a trial of commit ba34be6
+passed in 1,037 s beside a sign-off run (placement 649 s); that commit
+was reverted (above).
 
 Build results go to `build/`, which is not committed.
