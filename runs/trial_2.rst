@@ -210,8 +210,13 @@ expander queue's gated clock, ``clknet_2_3_0_u_expander.u_queue.g_entry[0].gated
 a BUFx12f at (64, 82) um drives nine leaf buffers, an inverter load and
 this register over 24.8 fF of wire, out to (120, 96) and (51, 115) um,
 and the register's clock pin at (75, 114) um sees 84.9 ps at SS against
-55.4 ps at the driver. The second register's net was not examined. The
-flow has no check of its own on clock-pin slew against the sign-off's
+55.4 ps at the driver. The second sits the same way on
+``clknet_2_3__leaf_u_compactor.stage1_clk``: a BUFx12f at (52, 156) um
+drives eleven leaf buffers and this register over 29.5 fF of wire, and
+its clock pin at (73, 128) um sees 85.0 ps at SS. In both trees the
+register is the one sink that the clock tree stage hung on a branch net
+beside the leaf buffers, with one leaf far from the rest. The flow has
+no check of its own on clock-pin slew against the sign-off's
 60 ps at TT: the clock tree stage and the ECO's repair work to the
 Liberty limits, so the first sign of the miss is the sign-off run.
 A flavour swap of the driver moves no wire but would leave most of the
