@@ -219,8 +219,11 @@ beside the leaf buffers, with one leaf far from the rest. The flow has
 no check of its own on clock-pin slew against the sign-off's
 60 ps at TT: the clock tree stage and the ECO's repair work to the
 Liberty limits, so the first sign of the miss is the sign-off run.
-A flavour swap of the driver moves no wire but would leave most of the
-wire's share of the slew; a larger driver or a move of the register to
+A flavour swap of the driver moves no wire but leaves most of the
+wire's share of the slew: tried on the final database in the flow's SS
+timing, SLVT drivers took the two pins from 84.9 and 85.0 ps to 74.6
+and 72.7 ps, about 65 and 63 ps at TT by the sign-off's ratio of TT to
+SS on the first pin (73.7 to 84.9 ps), still over 60 ps. A larger driver or a move of the register to
 a leaf changes wires, which means a routed ECO round of about 1 h 30 min
 and a new sign-off run of about 1 h 15 min; neither was run before this
 record was written.
