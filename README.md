@@ -186,6 +186,7 @@ in the five trials, beside the bench, coverage and mutant runs), of
 which about 740 s are the global placer's first timing-driven pass, on
 one thread. With trial-2's placement, a trial of commit ba34be6
 passed in 1,037 s beside a sign-off run (placement 649 s); that commit
-was reverted (above).
+was reverted (above), and a trial of the revert, commit c3e5b50, passed
+in 1,616 s with the machine otherwise idle (placement 1,313 s).
 
 Build results go to `build/`, which is not committed.
