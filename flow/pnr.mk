@@ -152,14 +152,18 @@ gds: final $(PNR_DIR)/klayout.lyt
 # Hand-off views
 # ----------------------------------------------------------------
 
-# Each timing view is written in a session with its corner alone.
-HANDOFF_INPUTS   := $(GDS_STAMP) flow/handoff.tcl
+# Each timing view is written in a session with its corner alone, under
+# the functional constraints; a last session writes the shift mode's SDC.
+HANDOFF_SDC      := constraints/iguana_sre_func.sdc constraints/iguana_sre_shift.sdc
+HANDOFF_INPUTS   := $(GDS_STAMP) flow/handoff.tcl $(HANDOFF_SDC)
 HANDOFF_STAMP    := $(STAMP_DIR)/8_handoff.sha256
 HANDOFF_OUTPUT   := $(PNR_DIR)/handoff/iguana_sre.gds
 HANDOFF_COMMAND   = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/handoff && \
-  for corner in slow fast; do \
-    TIMING_CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff.tcl > $(PNR_DIR)/logs/8_handoff_$$corner.log 2>&1 \
-      || { tail -n 40 $(PNR_DIR)/logs/8_handoff_$$corner.log; exit 1; }; \
+  for session in func:slow func:fast shift:slow; do \
+    mode=$${session%:*} corner=$${session#*:}; \
+    FLOW_SDC=constraints/iguana_sre_$$mode.sdc HANDOFF_MODE=$$mode TIMING_CORNER=$$corner \
+      $(OPENROAD) -no_init -exit flow/handoff.tcl > $(PNR_DIR)/logs/8_handoff_$${mode}_$$corner.log 2>&1 \
+      || { tail -n 40 $(PNR_DIR)/logs/8_handoff_$${mode}_$$corner.log; exit 1; }; \
   done && cp $(GDS_OUTPUT) $(HANDOFF_OUTPUT)
 
 handoff: gds
