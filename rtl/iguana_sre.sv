@@ -316,8 +316,8 @@ module iguana_sre (
     logic         all_restored;
     logic [15:0]  misses;
     logic [15:0]  promotions;
-    logic         restored_valid;
-    logic [9:0]   restored_set;
+    logic [1:0]   restored_valid;
+    logic [1:0][9:0] restored_set;
     logic         entry_available;
     logic [3:0]   entry_index;
     logic         entry_alloc;

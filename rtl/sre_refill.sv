@@ -57,9 +57,9 @@ module sre_refill #(
     input  logic [3:0]   accept_entry,
     input  logic [5:0]   accept_slot,
 
-    // Completed sets
-    output logic         restored_valid,
-    output logic [9:0]   restored_set,
+    // Completed sets, port 0 by a last line write, port 1 without a valid way
+    output logic [1:0]       restored_valid,
+    output logic [1:0][9:0]  restored_set,
 
     // Dirty-line records during a save
     input  logic         record_write,
@@ -104,29 +104,32 @@ module sre_refill #(
     logic [ENTRIES-1:0] entry_issuing;
     logic [4:0]         entry_count [ENTRIES];
     logic [9:0]         entry_set   [ENTRIES];
-    logic               complete_any;
-    logic [3:0]         complete_index;
+    logic               written_last;
+    logic               issued_empty;
     logic               grant;
     logic               issue_done;
     logic [3:0]         issue_entry;
+    logic [15:0]        issue_mask;
+    logic [9:0]         issue_set;
 
     always_comb begin
         entry_available = 1'b0;
         entry_index     = '0;
-        complete_any    = 1'b0;
-        complete_index  = '0;
         for (int i = ENTRIES - 1; i >= 0; i--) begin
             if (!entry_valid[i]) begin
                 entry_available = 1'b1;
                 entry_index     = 4'(i);
             end
-
-            if (entry_valid[i] && !entry_issuing[i] && entry_count[i] == '0) begin
-                complete_any   = 1'b1;
-                complete_index = 4'(i);
-            end
         end
     end
+
+    // Completion is decoded from the event that ends a set, one cycle ahead
+    // of its counter, so the map is written at the second edge after the
+    // last write. A cycle brings at most one accepted write and one end of
+    // issue, and an issue that ends with a request leaves the set in flight,
+    // so at most two sets complete at one edge, each on its own port.
+    assign written_last = accept_valid & (entry_count[accept_entry] == 5'd1) & !entry_issuing[accept_entry];
+    assign issued_empty = issue_done & (issue_mask == '0);
 
     for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
         logic increment;
@@ -143,7 +146,7 @@ module sre_refill #(
                 entry_valid[i]   <= 1'b1;
                 entry_issuing[i] <= 1'b1;
             end else begin
-                if (complete_any && complete_index == 4'(i)) begin
+                if ((written_last && accept_entry == 4'(i)) || (issued_empty && issue_entry == 4'(i))) begin
                     entry_valid[i] <= 1'b0;
                 end
 
@@ -165,14 +168,15 @@ module sre_refill #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            restored_valid <= 1'b0;
+            restored_valid <= '0;
         end else begin
-            restored_valid <= complete_any;
+            restored_valid <= {issued_empty, written_last};
         end
     end
 
     always_ff @(posedge clk) begin
-        restored_set <= entry_set[complete_index];
+        restored_set[0] <= entry_set[accept_entry];
+        restored_set[1] <= issue_set;
     end
 
     // ------------------------------------------------------------
@@ -180,8 +184,6 @@ module sre_refill #(
     // ------------------------------------------------------------
 
     logic        issue_valid;
-    logic [9:0]  issue_set;
-    logic [15:0] issue_mask;
     logic [31:0] issue_states;
     logic [15:0] issue_mask_next;
     logic [3:0]  issue_way;

@@ -24,9 +24,9 @@ module sre_scoreboard (
     input  logic        mark_valid,
     input  logic [9:0]  mark_set,
 
-    // Completed sets
-    input  logic        restored_valid,
-    input  logic [9:0]  restored_set,
+    // Completed sets, up to two a cycle
+    input  logic [1:0]       restored_valid,
+    input  logic [1:0][9:0]  restored_set,
 
     // Promotion queue head
     output logic        queue_valid,
@@ -47,16 +47,18 @@ module sre_scoreboard (
     // Map writes
     // ------------------------------------------------------------
 
-    logic [15:0] mark_group;
-    logic [63:0] mark_bit;
-    logic [15:0] restored_group;
-    logic [63:0] restored_bit;
+    logic [15:0]       mark_group;
+    logic [63:0]       mark_bit;
+    logic [1:0][15:0]  restored_group;
+    logic [1:0][63:0]  restored_bit;
 
     always_comb begin
-        mark_group     = 16'd1 << mark_set[9:6];
-        mark_bit       = 64'd1 << mark_set[5:0];
-        restored_group = 16'd1 << restored_set[9:6];
-        restored_bit   = 64'd1 << restored_set[5:0];
+        mark_group = 16'd1 << mark_set[9:6];
+        mark_bit   = 64'd1 << mark_set[5:0];
+        for (int p = 0; p < 2; p++) begin
+            restored_group[p] = restored_valid[p] ? 16'd1 << restored_set[p][9:6] : '0;
+            restored_bit[p]   = 64'd1 << restored_set[p][5:0];
+        end
     end
 
     for (genvar g = 0; g < 16; g++) begin : g_group
@@ -75,8 +77,10 @@ module sre_scoreboard (
                 restored[64*g+63:64*g] <= '0;
             end else if (release_all) begin
                 restored[64*g+63:64*g] <= '1;
-            end else if (restored_valid && restored_group[g]) begin
-                restored[64*g+63:64*g] <= restored[64*g+63:64*g] | restored_bit;
+            end else if (restored_group[0][g] || restored_group[1][g]) begin
+                restored[64*g+63:64*g] <= restored[64*g+63:64*g]
+                                        | ({64{restored_group[0][g]}} & restored_bit[0])
+                                        | ({64{restored_group[1][g]}} & restored_bit[1]);
             end
         end
     end
@@ -86,8 +90,8 @@ module sre_scoreboard (
             restored_count <= '0;
         end else if (release_all) begin
             restored_count <= 11'd1024;
-        end else if (restored_valid) begin
-            restored_count <= restored_count + 1'b1;
+        end else if (restored_valid != '0) begin
+            restored_count <= restored_count + 11'(restored_valid[0]) + 11'(restored_valid[1]);
         end
     end
 
