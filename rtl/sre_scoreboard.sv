@@ -156,7 +156,7 @@ module sre_scoreboard (
     assign marked_since_read = (recent_mark_valid && recent_mark_set == lookup_set)
                              | (mark_valid && mark_set == lookup_set);
     assign waiting = !lookup_restored[lookup_bit] & !lookup_issued[lookup_bit] & !marked_since_read;
-    assign promote = lookup_valid & waiting & !queued & !queue_full & !restore_start & !release_all;
+    assign promote = lookup_valid & waiting & !queued & !queue_full & !release_all;
 
     sre_promotion_queue #(
         .DEPTH (8)
