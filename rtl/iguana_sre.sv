@@ -55,7 +55,9 @@ module iguana_sre (
     input  logic         clk_core,
     input  logic         clk_fabric,
     input  logic         rst_core_n,
+    // verilator lint_off SYNCASYNCNET
     input  logic         rst_fabric_n,
+    // verilator lint_on SYNCASYNCNET
     input  logic         scan_en,
     // verilator lint_off UNUSEDSIGNAL
     input  logic [7:0]   scan_in,

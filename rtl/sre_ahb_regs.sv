@@ -58,6 +58,7 @@ module sre_ahb_regs (
   logic        command_busy;
   logic        command_write_start;
   logic        command_write_waiting;
+  logic        wait_next;
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
   logic [3:0]  irq_set;
@@ -107,14 +108,26 @@ module sre_ahb_regs (
                               && data_offset == OFFSET_COMMAND
                               && !ahb_hreadyout;
 
+  assign wait_next = (command_write_start || command_write_waiting)
+                  && (command_busy || command_accept);
+
+  // AHB-Lite needs hreadyout high from the assertion of HRESETn, so this
+  // flip-flop alone resets asynchronously. Synthesis maps only plain
+  // flip-flops, hence the kit cell. It holds the wait state, so its reset
+  // drives QN, and with it hreadyout, high. It has no scan twin.
+  DFFASRHQNx1_ASAP7_75t_L u_ready (
+    .CLK    (clk_fabric),
+    .D      (wait_next),
+    .RESETN (rst_fabric_n),
+    .SETN   (1'b1),
+    .QN     (ahb_hreadyout)
+  );
+
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      ahb_hreadyout <= 1'b1;
       command_valid <= 1'b0;
       command       <= 3'd0;
     end else begin
-      ahb_hreadyout <= !((command_write_start || command_write_waiting)
-                      && (command_busy || command_accept));
       command_valid <= command_accept;
       if (command_accept)
         command <= ahb_hwdata[2:0];
