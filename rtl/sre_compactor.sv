@@ -438,6 +438,7 @@ module sre_compactor (
   ) u_queue (
     .clk        (clk),
     .reset      (reset),
+    .clear      (1'b0),
     .scan_en    (scan_en),
     .push       (advance),
     .push_count (stage3_emitted),

@@ -110,8 +110,10 @@ module sre_expander (
     stage1_tlb_total  <= tlb_total;
   end
 
+  // The expander clock stops with the image phase, so a scrubbed image can
+  // leave beats in the stages and the output queue. Start drops them.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || start) begin
       stage1_valid <= 1'b0;
     end else if (advance) begin
       stage1_valid <= accept;
@@ -243,7 +245,7 @@ module sre_expander (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || start) begin
       stage2_valid     <= 1'b0;
       stage2_completed <= '0;
     end else if (advance) begin
@@ -295,7 +297,7 @@ module sre_expander (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || start) begin
       stage3_valid     <= 1'b0;
       stage3_completed <= '0;
     end else if (advance) begin
@@ -396,6 +398,7 @@ module sre_expander (
   ) u_queue (
     .clk        (clk),
     .reset      (reset),
+    .clear      (start),
     .scan_en    (scan_en),
     .push       (advance),
     .push_count (stage3_completed),

@@ -9,6 +9,7 @@ module sre_output_queue #(
 ) (
   input  logic                              clk,
   input  logic                              reset,
+  input  logic                              clear,
   input  logic                              scan_en,
   input  logic                              push,
   input  logic [$clog2(WRITES+1)-1:0]       push_count,
@@ -30,7 +31,7 @@ module sre_output_queue #(
   assign base      = count - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || clear) begin
       count <= '0;
     end else if (push) begin
       count <= base + COUNT_BITS'(push_count);

@@ -44,11 +44,14 @@ module sre_ring (
   // Issue a store read only when the FIFO is sure of room next cycle. The macro
   // controls then never depend on out_ready.
   assign read_issue = (store_count != '0) & ((fifo_count + 3'(read_pending)) <= 3'd3);
-  assign in_ready   = ~read_issue & (store_count != 9'(STORE_DEPTH));
+  assign in_ready   = ~read_issue & (store_count != 9'(STORE_DEPTH)) & ~clear;
 
+  // The ring clock stops between commands, so a scrubbed image can leave
+  // words behind. They are cleared in the first cycle of the next command
+  // and must not leave in that cycle.
   assign store_idle = (store_count == '0) & ~read_pending;
   assign bypass     = store_idle & (fifo_count == '0);
-  assign out_valid  = (fifo_count != '0) | (bypass & in_valid);
+  assign out_valid  = ((fifo_count != '0) | (bypass & in_valid)) & ~clear;
   assign out_word   = (fifo_count != '0) ? g_fifo[0].value : in_word;
 
   assign accept    = in_valid & in_ready;

@@ -184,9 +184,12 @@ module sre_walk (
 
     assign release_all = start_release | scrub_finished;
 
+    // The expander clock stopped with the last image, so in the
+    // expander_start cycle its queue and done still belong to that image.
+    // No beat is written and no done is taken in that cycle.
     assign save_active        = phase == PHASE_SAVE;
     assign image_active       = phase == PHASE_IMAGE;
-    assign image_write_enable = image_active & !image_error_flag;
+    assign image_write_enable = image_active & !image_error_flag & !expander_start;
     assign image_error        = image_error_flag;
 
     assign accept_image     = image_active & !image_error_flag;
@@ -433,7 +436,7 @@ module sre_walk (
                 image_end_seen <= 1'b1;
             end
 
-            if (expander_done) begin
+            if (expander_done && !expander_start) begin
                 expander_finished <= 1'b1;
             end
 
