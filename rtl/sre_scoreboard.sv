@@ -55,10 +55,11 @@ module sre_scoreboard (
     always_comb begin
         mark_group = 16'd1 << mark_set[9:6];
         mark_bit   = 64'd1 << mark_set[5:0];
-        for (int p = 0; p < 2; p++) begin
-            restored_group[p] = restored_valid[p] ? 16'd1 << restored_set[p][9:6] : '0;
-            restored_bit[p]   = 64'd1 << restored_set[p][5:0];
-        end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_port
+        assign restored_group[p] = restored_valid[p] ? 16'd1 << restored_set[p][9:6] : '0;
+        assign restored_bit[p]   = 64'd1 << restored_set[p][5:0];
     end
 
     for (genvar g = 0; g < 16; g++) begin : g_group
