@@ -13,9 +13,16 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# The kit has no scan flip-flop with an asynchronous set or reset, so the
+# flip-flops listed in non_scan_flops stay plain and off the chains.
 set replaced 0
+set kept     {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[$inst getName] in $non_scan_flops && [string match DFFASRHQN* $master_name]} {
+    lappend kept [$inst getName]
+    continue
+  }
   if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} continue
 
   set scan_master [[ord::get_db] findMaster SDFHx${drive}_$suffix]
@@ -38,11 +45,14 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match DFF* [[$inst getMaster] getName]] && [$inst getName] ni $kept} {
     incr left
   }
 }
 if {$left > 0} {
   error "scan_replace: $left flip-flops have no scan twin"
 }
-puts "scan_replace: $replaced flip-flops replaced"
+if {[llength $kept] != [llength $non_scan_flops]} {
+  error "scan_replace: of the non-scan flip-flops $non_scan_flops only [llength $kept] found"
+}
+puts "scan_replace: $replaced flip-flops replaced, [llength $kept] kept without scan ($kept)"

@@ -52,6 +52,8 @@ set macro_power             {fakeram7_64x256 4.0e-3 fakeram_256x64 3.0e-3}
 # ----------------------------------------------------------------
 
 set scan_chain_count        8
+# Asynchronous-reset flip-flops, which have no scan twin in the kit
+set non_scan_flops          {u_ahb_regs.u_ready}
 set fabric_chain            7
 set async_inputs            {rst_core_n rst_fabric_n}
 

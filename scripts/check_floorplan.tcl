@@ -20,6 +20,9 @@ set max_placed_utilisation  0.60
 
 # Scan and layers
 set chain_count             8
+# ahb_hreadyout follows rst_fabric_n asynchronously, and the kit has no
+# scan flip-flop with an asynchronous set or reset.
+set non_scan_flops          {u_ahb_regs.u_ready}
 set fabric_chain            7
 set signal_layers           {M1 M2 M3 M4 M5 M6 M7}
 set side_layers             {M4 M6}
@@ -386,10 +389,13 @@ proc scan_loads {net} {
 
 set scan_flops {}
 set plain      0
+set non_scan   {}
 set bad_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF* $master]} {
+  if {[string match DFFASRHQN* $master] && [$inst getName] in $non_scan_flops} {
+    lappend non_scan [$inst getName]
+  } elseif {[string match DFF* $master]} {
     incr plain
   } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
@@ -398,7 +404,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict [expr {$plain == 0}] "scan: every flip-flop is a scan flip-flop" "$plain without scan"
+verdict [expr {$plain == 0}] "scan: every flip-flop is a scan flip-flop but $non_scan_flops" "$plain without scan"
+verdict [expr {[lsort $non_scan] eq [lsort $non_scan_flops]}] "scan: asynchronous-reset flip-flops $non_scan_flops" \
+  "found [llength $non_scan]: $non_scan"
+verdict [expr {[setting non_scan_flops] eq $non_scan_flops}] "settings: non-scan flip-flops" [setting non_scan_flops]
 verdict [expr {$bad_enable == 0}] "scan: every scan enable on scan_en" "$bad_enable flip-flops"
 
 set listed {}

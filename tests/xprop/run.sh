@@ -23,7 +23,7 @@ fi
 
 iverilog -g2012 -o "$output/xprop.vvp" -s xprop_tb \
     "${rtl_files[@]}" tb/macro/fakeram7_64x256.sv tb/macro/fakeram_256x64.sv \
-    tests/xprop/icg_model.v tests/xprop/xprop_tb.sv \
+    tests/xprop/icg_model.v tests/xprop/async_flop_model.v tests/xprop/xprop_tb.sv \
     > "$output/compile.log" 2>&1 || {
         grep -v '^.*: sorry: constant selects' "$output/compile.log" >&2
         echo "xprop: compilation failed" >&2
