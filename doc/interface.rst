@@ -274,6 +274,7 @@ The table lists the kinds.
 Kind   Name          Dir    address                                     tag, state
 =====  ============  =====  ==========================================  ==============================
 0      IMAGE         both   tx: word count in the stream, from 0        none
+                            rx: ignored
 1      LINE          tx     {1'b0, set, way, half}                      none
 2      REFILL_REQ    tx     {1'b0, set, way, 1'b0}                      tag: refill tag; state: saved state
 3      REFILL_DATA   rx     bit 0: half                                 tag: refill tag; state: granted state
@@ -337,21 +338,30 @@ the last LINE word.
 -----------
 
 After RESTORE the engine sends RESTORE_REQ. The save agent then returns the
-image stream and IMAGE_END. The engine writes each rebuilt beat west, tag
-beats first, with invalid entries as zero. Every set then waits for refill.
+image stream and IMAGE_END. It sends no IMAGE word after IMAGE_END until
+it receives the next RESTORE_REQ. The engine writes each rebuilt beat west,
+tag beats first, with invalid entries as zero. Every set then waits for
+refill.
 
 The refill walk follows the image phase. It takes promoted sets first and
-then sets in ascending order, skipping every set that is already issued. For
-each set it marks the set issued in the cycle in which it picks the set,
-before the read-back of its tag beat, then reads the tag beat back and sends
-one REFILL_REQ for each valid way, with the entry's state as the saved state.
+then sets in ascending order, skipping every set that is already issued.
+Queued sets are taken in queue order, and a set that joins an empty queue is
+taken no later than the walk's next pick after its answer. For each set the
+walk marks the set issued in the cycle in which it picks the set, before the
+read-back of its tag beat, then reads the tag beat back and sends one
+REFILL_REQ for each valid way, with the entry's state as the saved state.
+The REFILL_REQs of one set are sent in ascending way order with no request
+of another set between them, and sets follow in pick order.
+
 Each set has three states in turn: waiting, issued and restored. A set is
 restored once the walk has sent a REFILL_REQ for every valid way of the set
-and the west writes of all of these lines have been accepted, or at once
-after its read-back when it has no valid way. A set is never restored while
-the walk still holds it, even when none of its refills is in flight. Refill tags run
-from 0 to 255, and at most 64 refills are in flight, one for each line of
-the line buffer. A tag is free again once its line has been written west.
+and the west writes of all of these lines have been accepted, or, when it
+has no valid way, once its read-back beat has passed request issue, after
+the requests of the sets picked before it. A set is never restored before
+its read-back beat has passed request issue, even when none of its refills
+is in flight. Refill tags run from 0 to 255, and at most 64 refills are in
+flight, one for each line of the line buffer. A tag is free again once its
+line has been written west.
 
 The walk holds up to 16 sets at a time, each from the cycle in which it is
 picked until it is restored. While it holds fewer than 16 sets and no refill
@@ -378,8 +388,9 @@ given.
 A miss to a waiting set that is not already in the promotion queue joins the
 queue, which holds eight sets. When the queue is full, the set is not queued;
 its answer is still "not restored". A miss in the image phase may queue a
-set; the refill walk takes queued sets first once the image phase ends. A
-set is never refilled twice.
+set, and the refill walk takes queued sets first once the image phase ends.
+A reset of ``clk_core``, RELEASE and the end of a scrub empty the queue.
+RESTORE keeps it. A set is never refilled twice.
 
 After a reset of ``clk_core`` every set is waiting. RELEASE and a completed
 restore make every set restored. RESTORE makes every set waiting.
@@ -388,14 +399,20 @@ restore make every set restored. RESTORE makes every set waiting.
 ----------
 
 A single-bit error in any received save word is corrected and counted in
-CORRECTED. Both counters count every received word, discarded ones included. An uncorrectable error is counted in UNCORRECTABLE and sets
-IRQ_STATUS.ecc_error. The outcome depends on the kind:
+CORRECTED. An uncorrectable error is counted in UNCORRECT and sets
+IRQ_STATUS.ecc_error. Both counters count every received word, discarded
+ones included. A word is counted when it leaves correction, which can wait
+while the ring or the west port is full. The outcome of an uncorrectable
+error depends on the kind:
 
 * IMAGE word: the engine stops writing images, accepts and discards image
   words up to IMAGE_END, then writes every tag, replacement and TLB beat as
   zero (the scrub phase), marks every set restored and ends the command
   with DONE. Dirty data was already written back at the save.
 * REFILL_DATA word: the line is written with state Invalid.
+
+A word of any other kind, or a word that is discarded, is only counted and
+reported.
 
 4.6 Flush after a core reset
 ----------------------------
@@ -435,21 +452,34 @@ Offset   Name          Type   Contents
 0x08     STATUS        RO     see section 5.2
 0x0C     IRQ_STATUS    W1C    bit 0 done, bit 1 ecc_error, bit 2 rejected, bit 3 core_reset
 0x10     IRQ_ENABLE    RW     same bits as IRQ_STATUS; reset 0
-0x14     SAVE_WORDS    RO     east IMAGE and LINE words of the last save, bits 15:0
-0x18     DIRTY_LINES   RO     dirty lines of the last save, bits 15:0
-0x1C     REFILLS       RO     refill requests of the last restore, bits 15:0
-0x20     CORRECTED     RO     corrected save words since reset, saturating, bits 15:0
-0x24     UNCORRECT     RO     uncorrectable save words since reset, saturating, bits 15:0
-0x28     MISSES        RO     side-band accesses answered since reset, saturating, bits 15:0
-0x2C     PROMOTIONS    RO     sets queued for promotion since reset, saturating, bits 15:0
+0x14     SAVE_WORDS    RO     east IMAGE and LINE words of the last save, bits 15:0,
+                              cleared when SAVE starts, counting as it runs
+0x18     DIRTY_LINES   RO     dirty lines of the last save, bits 15:0, cleared when SAVE
+                              starts, counting as it runs
+0x1C     REFILLS       RO     refill requests of the last restore, bits 15:0, cleared
+                              when RESTORE starts, counting as it runs
+0x20     CORRECTED     RO     corrected save words since the last reset of ``clk_core``,
+                              saturating, bits 15:0
+0x24     UNCORRECT     RO     uncorrectable save words since the last reset of
+                              ``clk_core``, saturating, bits 15:0
+0x28     MISSES        RO     side-band accesses answered since the last reset of
+                              ``clk_core``, saturating, bits 15:0
+0x2C     PROMOTIONS    RO     sets queued for promotion since the last reset of
+                              ``clk_core``, saturating, bits 15:0
 =======  ============  =====  ============================================================
 
-``ahb_irq`` is high while any bit is set in both IRQ_STATUS and IRQ_ENABLE.
+``ahb_irq`` is registered and follows IRQ_STATUS and IRQ_ENABLE one
+``clk_fabric`` cycle later. It is high while any bit is set in both.
+IRQ_STATUS.done, ecc_error and rejected are set with the STATUS copy that
+follows the event, one ``clk_fabric`` cycle after STATUS shows it.
+IRQ_STATUS.core_reset is set within 8 ``clk_fabric`` cycles of ``rst_core_n``
+falling.
 
 A COMMAND write with exactly one of bits 2:0 set starts a command crossing.
-Other values are ignored. A COMMAND write while STATUS.pending is 1 holds
+Other values are ignored. A COMMAND write while STATUS.pending is 1, or
+directly behind a COMMAND write that starts a crossing, holds
 ``ahb_hreadyout`` low in its data phase until the earlier command has
-crossed.
+crossed. Every other transfer completes with no wait state.
 
 5.2 STATUS
 ----------
@@ -462,7 +492,8 @@ Bits     Field         Meaning
 2:0      phase         0 IDLE, 1 FLUSH, 2 SAVE, 3 IMAGE, 4 REFILL, 5 SCRUB
 3        all_restored  every set is restored
 4        pending       a command is crossing to ``clk_core``
-5        image_error   the last restore met an uncorrectable image word
+5        image_error   set by an uncorrectable image word, cleared when RESTORE
+                       starts and by a reset of ``clk_core``
 26:16    restored      count of restored sets, 0 to 1024
 =======  ============  =============================================================
 
@@ -479,12 +510,20 @@ While the engine's reset is active, ``west_rd_ready``, ``east_rx_ready`` and
 ``west_miss_ready`` are low, and ``west_req_valid``, ``east_tx_valid`` and
 ``west_miss_answer_valid`` are low. The ready outputs fall one cycle before
 the rest of the ``clk_core`` logic enters reset and rise one cycle after it
-leaves, so no transfer is accepted that the reset then discards.
+leaves, so no transfer is accepted that the reset then discards. The ready
+outputs are low after the fourth rising ``clk_core`` edge at which
+``rst_core_n`` is low, and the valid outputs one edge later. After release
+the ready outputs are high after the fifth rising edge at which
+``rst_core_n`` is high.
 
 A reset of ``clk_core`` alone ends any operation, clears both set maps to
-waiting, frees every refill tag and starts the flush of section 4.6. A
-command still crossing is dropped; the fabric side sets IRQ_STATUS.core_reset
-and clears STATUS.pending. AHB registers keep their values.
+waiting, frees every refill tag and starts the flush of section 4.6. The
+fabric side sets IRQ_STATUS.core_reset on every core reset that it sees
+(section 6.2 gives the exception), drops a command still crossing and
+clears STATUS.pending. IRQ_STATUS and IRQ_ENABLE keep their values. The
+counters, SAVE_WORDS, DIRTY_LINES and REFILLS restart at zero. A done,
+ecc_error or rejected event that has not reached ``clk_fabric`` when the
+engine's reset takes effect is lost, and core_reset reports the reset.
 
 6.2 Fabric reset
 ----------------
@@ -510,20 +549,23 @@ waits with STATUS.pending set and crosses once the core has left reset.
 
 Where requests meet on one address or resource, the outcome is as follows.
 
-========================================  ================================================
-Case                                      Outcome
-========================================  ================================================
-miss and refill walk on one set           a waiting set is queued once; the walk or the
-                                          queue issues it once; answers follow the
-                                          restored map three cycles before the answer
-miss in the same cycle as the set's       either answer is correct; a "restored" answer
-last refill write                         is never given before that write is accepted
-set whose refills wait for a free tag     not restored, even with no refill in flight
-two misses to one set                     the set is queued at most once
-COMMAND during an operation               rejected, IRQ_STATUS.rejected
-COMMAND while one is crossing             waits, ``ahb_hreadyout`` low
-refill data against a flush               discarded until FLUSH_ACK
-ring full                                 the compactor or expander stalls; no word is lost
-image word and line word ready together   image word first
-two refill halves of different tags       order free
-========================================  ================================================
+=======================================================  ================================================
+Case                                                     Outcome
+=======================================================  ================================================
+miss and refill walk on one set                          a waiting set is queued once; the walk or the
+                                                         queue issues it once; the answer follows
+                                                         section 4.4
+miss in the same cycle as the set's last refill write    "not restored"
+miss one cycle after the set's last refill write         either answer; "restored" from two cycles after
+                                                         the write
+set whose refills wait for a free tag                    not restored, even with no refill in flight
+two misses to one set                                    the set is queued at most once
+miss and RELEASE or the end of a scrub                   order free; a set so queued is picked first at
+                                                         the next RESTORE
+COMMAND during an operation                              rejected, IRQ_STATUS.rejected
+COMMAND while one is crossing                            waits, ``ahb_hreadyout`` low
+refill data against a flush                              discarded until FLUSH_ACK
+ring full                                                the compactor or expander stalls; no word is lost
+image word and line word ready together                  image word first
+two refill halves of different tags                      order free
+=======================================================  ================================================
