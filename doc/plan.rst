@@ -139,13 +139,18 @@ Both 10-cycle bounds are measured with the ring empty and both ports ready.
 The save bound runs from the cycle a west set image is accepted to the cycle
 its first east word is valid. The restore bound runs from the cycle the east
 word that carries a set image's first token is accepted to the cycle that
-set's west write is valid.
+set's west write is valid. A set image whose tokens span two words is
+measured with both words accepted in consecutive cycles.
 
-The bench sees only the ports, so it takes the ring as empty for a beat when
-the port in front of the beat's path was never busy for more than two
-cycles in a row from nine cycles before the beat's acceptance to the cycle
-before its result; a longer busy run means that words queued. Beats that
-met a queue are not counted against the bound.
+The bounds are checked at the ports, so the ring is taken as empty for a
+beat when the port in front of the beat's path was never busy for more than
+two cycles in a row from nine cycles before the beat's acceptance to the
+cycle before its result, and the port was idle for two cycles in a row since
+its last busy run of three, and was never held by its ready. A longer busy
+run shows that words queued. A queue can also last without one, because the
+port sends two words in three cycles while the ring macros hold words
+(section 4), and beats whose tokens span two words halve the west write
+rate. Beats that met a queue are not counted against the bound.
 
 The table gives the stage budget of each path.
 
