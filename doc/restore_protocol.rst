@@ -24,8 +24,9 @@ writes the line west with the granted state, and the tag is free again.
 
 A set becomes restored when the walk has sent a request for every valid way
 of the set and the west writes of all of these lines have been accepted. A
-set without a valid way becomes restored once its read-back has returned.
-The restore ends when every set is restored.
+set without a valid way becomes restored once its read-back beat has passed
+request issue, after the requests of the sets picked before it. The restore
+ends when every set is restored.
 
 During the restore the L2 controller sends every demand access on the side
 band, tag hits included, and uses a set only after a "restored" answer. The
@@ -63,8 +64,10 @@ the set.
 
 Iguana-SRE interface, section 4.3: "A set is restored once the walk has sent a
 REFILL_REQ for every valid way of the set and the west writes of all of
-these lines have been accepted. A set is never restored while the walk
-still holds it, even when none of its refills is in flight."
+these lines have been accepted, or, when it has no valid way, once its
+read-back beat has passed request issue, after the requests of the sets
+picked before it. A set is never restored before its read-back beat has
+passed request issue, even when none of its refills is in flight."
 
 2.2 Issued bit
 --------------
@@ -81,17 +84,20 @@ it picks the set, before the read-back of its tag beat."
 2.3 Answer timing
 -----------------
 
-The lookup reads the restored map in the cycle after acceptance, so it
-reflects every write accepted up to and including the cycle in which the
-access was accepted. The model checks only the safety side, that a
-"restored" answer never precedes the last write, and leaves the same-cycle
-case free as section 7 of the interface specification does.
+The restored bit of a set is written after the set's last refill write has
+been accepted, and the lookup reads the map in the cycle after the access
+was accepted. The answer is therefore fixed on both sides of one free
+cycle. An access accepted in the cycle of the last write is answered "not
+restored", and one accepted two or more cycles later is answered
+"restored". The cycle between leaves the marking one cycle of slack. The
+model checks only the safety side, that a "restored" answer never precedes
+the last write.
 
-Iguana-SRE interface, section 4.4, in place of "as it stands three cycles before the
-answer": "The answer is restored when the last refill write of the set was
-accepted before the cycle in which the access was accepted, not restored
-when it was accepted after that cycle, and either when both fall in the
-same cycle."
+Iguana-SRE interface, section 4.4: "The answer is 'restored' when the last
+refill write of the set was accepted at least two cycles before the cycle
+in which the access was accepted, and 'not restored' when that write was
+accepted in or after that cycle. In the cycle between, either answer can be
+given."
 
 2.4 Promotion queue
 -------------------
@@ -259,10 +265,12 @@ Step  Event
 4     set 1 count is zero, set 1 marked restored with way 1 not requested
 ====  ===========================================================================
 
-The testbench case (test=refill_tag_stall) holds REFILL_DATA back until
-all 256 tags are in use, with a set of many valid ways waiting for a tag,
+The case holds REFILL_DATA back until 64 refills are in flight, one on each
+line of the line buffer, with a set of many valid ways waiting for a tag,
 returns one of its lines first and sends accesses to that set. Every answer
-must be "not restored" until the last line of the set is written.
+must be "not restored" until the last line of the set is written. No bench
+run holds this case. Run test=backpressure holds refill data at 64 refills
+in flight but sends no access.
 
 C2, image after the flush (``restore_messages``, FLUSH_REQ not ending the
 image). The table gives the trace.
@@ -275,9 +283,11 @@ Step  Event
 3     save agent sends IMAGE_END for the old request, received in IDLE
 ====  ===========================================================================
 
-The testbench case (test=reset_image) resets the core at several points
-of an image stream. The save agent model must stop the stream at FLUSH_REQ,
-and the following restore must rebuild every beat.
+The case resets the core at several points of an image stream. The save
+agent model must stop the stream at FLUSH_REQ, and the following restore
+must rebuild every beat. No bench run holds this case. The bench resets the
+core in saves, in the refill phase and while idle, never in an image
+stream.
 
 C3, answer lost in reset (``restore_pipeline``, L2 keeping its accesses).
 The table gives the trace.
@@ -291,9 +301,10 @@ Cycle  Event
 4      engine logic in reset, answer to set 2 due and not given
 =====  ===========================================================================
 
-The testbench case (test=reset_side_band) offers an access in each of the
-four cycles before the engine's reset takes effect and checks that no
-answer is given in reset and none after it.
+Run test=reset_edges holds the case. Its six core resets fall in a save
+while the L2 model offers an access in every cycle, so an access is
+accepted in each of the four cycles before the engine's reset takes effect.
+The run checks that no answer is given in reset and none after it.
 
 C4, leftover acknowledgement (``restore_messages``, two resets). The table
 gives the trace.
@@ -307,9 +318,10 @@ Step  Event
 4     second FLUSH_ACK received in IDLE
 ====  ===========================================================================
 
-The testbench case (test=double_reset) asserts ``rst_core_n`` twice before
-FLUSH_ACK, with refills in flight before the first reset, then restores.
-The extra FLUSH_ACK must be discarded, and no stale refill data may land.
+The case asserts ``rst_core_n`` twice before FLUSH_ACK, with refills in
+flight before the first reset, then restores. The extra FLUSH_ACK must be
+discarded, and no stale refill data may land. No bench run holds this case.
+Every run lets the flush end before the next core reset.
 
 5.2 Checks with a broken rule
 -----------------------------
@@ -331,6 +343,7 @@ restored on a zero count with the walk in issue        no early restored answer 
 The queue trace is the same-cycle case. The walk picks set 1 from the
 ascending scan in the cycle in which an access to set 1 is looked up, so
 set 1 is queued while it is issued, and the queue later hands it to the
-walk a second time. The testbench case (test=promotion) times an access to
-each set into the cycle in which the walk picks it, and one into the cycle
-in which the set's last refill write is accepted.
+walk a second time. Run test=promotion sends two accesses to each set as
+its tag beat is read back, accesses to issued sets with refills in flight
+and further accesses at random. No run times an access into the cycle in
+which the walk picks a set or into the cycle of a set's last refill write.
