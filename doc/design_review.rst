@@ -61,8 +61,9 @@ The table gives, for the rows that a physical run or a bench run settles,
 what was run and what it measured. The bench figures come from the
 sign-off runs of lock, design, bench, coverage and mutants on commits
 5e9b611 and 1516b2a (every run of iguana_sre_tb passed in both); the
-layout figures from run route-1 for R7 (``runs/route_1.rst``) and from the
-signed-off run clean-1 for R5 (``runs/clean_1.rst``).
+layout figures from run route-1 for R7 (run record "Run route-1: first full
+pass to GDS", section 3) and from the signed-off run clean-1 for R5 (run
+record "Run clean-1: clean build, synthesis to GDS", section 7).
 
 =====  =================================================================================================
 No.    Evidence
@@ -75,7 +76,7 @@ R5     test=backpressure and test=random pass with no word lost. The ready paths
        the enable tree behind three hold buffers. In the signed-off clean-1 every clk_core path meets
        setup at SS, the worst at +3.4 ps (west_req_ready to west_wr_data[424]).
 R7     Global route of route-1: no overflow on M2 to M7, usage at most 48.5% (M3); 9.5% of the
-       routing cells over 90%, mostly over the macros; map in ``runs/route_1.rst``.
+       routing cells over 90%, mostly over the macros; map in the route-1 record, section 3.
 R9     test=reset_edges passes: six core resets in a save, 16 to 21 cycles long, at six phases of
        assertion and release within the cycle, with read data, misses and received words offered in
        every cycle from 40 cycles into the save until 12 cycles after release. Ready outputs are
