@@ -225,7 +225,8 @@ status copy                        core to fabric       held while the request i
 ----------
 
 Flip-flops use synchronous resets, because ASAP7 has no scan flip-flop with
-an asynchronous reset. ``rst_core_n`` is shared with the L2 controller. It is
+an asynchronous reset. The one exception is the flip-flop of
+``ahb_hreadyout`` (below). ``rst_core_n`` is shared with the L2 controller. It is
 synchronised into ``clk_core`` by three flip-flops. The ready flip-flops of
 the west and east ports take an early reset that asserts one cycle before
 the domain reset and releases one cycle after it, so that no port accepts a
@@ -244,8 +245,11 @@ command request before the core leaves reset, which takes at most 4
 
 ``rst_fabric_n`` is the fabric's HRESETn. It is released on a ``clk_fabric``
 edge and ``sre_ahb_regs`` uses it directly, so a transfer in the first cycle
-after release completes. ``ahb_hreadyout`` is high in reset, as AHB-Lite
-requires. Its minimum length is 4 ``clk_fabric`` cycles, which covers the
+after release completes. ``ahb_hreadyout`` is high from the assertion of
+``rst_fabric_n``, as AHB-Lite requires, so its flip-flop is the kit's
+DFFASRHQNx1 with ``rst_fabric_n`` on its asynchronous reset. Its release is
+timed as a recovery and removal check against ``clk_fabric`` within the
+port's budget. Its minimum length is 4 ``clk_fabric`` cycles, which covers the
 two-stage synchroniser into ``clk_core`` (3 core cycles) with margin.
 
 ``rst_fabric_n`` also clears the fabric side's copy of the core's running
@@ -259,7 +263,9 @@ specified in the interface document, section 6.
 6.4 Scan
 --------
 
-Full scan: every flip-flop is replaced by SDFH and stitched by location.
+Full scan: every flip-flop is replaced by SDFH and stitched by location,
+except the ``ahb_hreadyout`` flip-flop, which has no scan twin in the kit
+and stays off the chains.
 Chains 0 to 6 hold ``clk_core`` flip-flops and chain 7 holds ``clk_fabric``
 ones, so no chain mixes clocks and no lockup latch is needed. SDFH has only
 an inverted output, so every chain inverts at each stage. No chain ends on
