@@ -126,10 +126,22 @@ def sparse_image(generator):
     return beats
 
 
+def one_set_image(generator):
+    # Set 3 holds the only valid ways. The last eight TLB beats are full,
+    # so each takes two words and the stream ends with beats in flight.
+    beats = [tag_beat(generator, {5, 11} if index == 3 else set(), 0.0)
+             for index in range(model.TAG_BEATS)]
+    beats += [replacement_beat(generator) for _ in range(model.REPLACEMENT_BEATS)]
+    beats += [tlb_beat(generator, set(range(8)) if index >= model.TLB_BEATS - 8 else set())
+              for index in range(model.TLB_BEATS)]
+    return beats
+
+
 SCENARIOS = {
     "full": (full_image, 11, None),
     "light": (light_image, 12, 0.1),
     "sparse": (sparse_image, 13, 0.3),
+    "one_set": (one_set_image, 14, 0.2),
 }
 
 
