@@ -79,7 +79,8 @@
       "+test=fabric_reset",
       "+test=reset_length",
       "+test=ecc",
-      "+test=registers"
+      "+test=registers",
+      "+test=restore_again"
     ]
   },
   "spec": "doc/plan.rst",

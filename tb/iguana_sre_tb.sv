@@ -417,6 +417,12 @@ module iguana_sre_tb;
         rst_fabric_n = 1'b1;
     endtask
 
+    task automatic reset_and_flush();
+        core_reset(16, 0.5, 0.5);
+        wait_flush_done();
+        reg_write(REG_IRQ_STATUS, 32'hF);
+    endtask
+
     task automatic wait_flush_done();
         int start = cycle;
         while (agent.flush_expected || agent.flush_pending) begin
@@ -571,6 +577,7 @@ module iguana_sre_tb;
     task automatic finish_restore(input bit check_registers);
         logic [31:0] status;
         wait_done(200000);
+        l2.end_restore();
         l2.expect_restored = 1;
         check_restored_image();
         settle();
@@ -633,6 +640,37 @@ module iguana_sre_tb;
         if (agent.refill_requests != valid_lines)
             fail($sformatf("%0d refills for %0d valid lines", agent.refill_requests, valid_lines));
     endfunction
+
+    // Restore whose image word WORD has a double error: scrub and DONE
+    task automatic run_scrub(input int word);
+        logic [31:0] status;
+        agent.image_double_word = word;
+        l2.image_in_order = 0;
+        start_restore();
+        wait_done(200000);
+        l2.end_restore();
+        l2.image_in_order = 1;
+        agent.image_double_word = -1;
+        for (int s = 0; s < 1024; s++)
+            if (l2.tag_array[s] != '0)
+                fail($sformatf("tag beat %0d not scrubbed", s));
+        for (int b = 0; b < 32; b++)
+            if (l2.replacement_array[b] != '0)
+                fail($sformatf("replacement beat %0d not scrubbed", b));
+        for (int b = 0; b < 256; b++)
+            if (l2.tlb_array[b] != '0)
+                fail($sformatf("TLB beat %0d not scrubbed", b));
+        for (int b = 0; b < BEATS; b++)
+            if (l2.beat_writes[b] == 0)
+                fail($sformatf("beat %0d never written in the scrub", b));
+        if (agent.refill_requests != 0)
+            fail("refills after an uncorrectable image word");
+        settle();
+        read_status(status);
+        if (!status[5] || !status[3] || status[26:16] != 11'd1024)
+            fail($sformatf("STATUS %08h after an uncorrectable image word", status));
+        expect_irq_bit(IRQ_ECC, 1, "ecc_error");
+    endtask
 
     // ----------------------------------------------------------------
     // Refills in flight and sets held
@@ -1364,7 +1402,6 @@ module iguana_sre_tb;
         int uncorrect_base;
         int corrected;
         int uncorrect;
-        logic [31:0] status;
 
         read_counter(REG_CORRECTED, corrected_base);
         read_counter(REG_UNCORRECT, uncorrect_base);
@@ -1402,29 +1439,7 @@ module iguana_sre_tb;
 
         // Double error in an image word: scrub
         load_restore_case("sparse");
-        agent.image_double_word = 40 + $urandom_range(400);
-        start_restore();
-        wait_done(200000);
-        agent.image_double_word = -1;
-        for (int s = 0; s < 1024; s++)
-            if (l2.tag_array[s] != '0)
-                fail($sformatf("tag beat %0d not scrubbed", s));
-        for (int b = 0; b < 32; b++)
-            if (l2.replacement_array[b] != '0)
-                fail($sformatf("replacement beat %0d not scrubbed", b));
-        for (int b = 0; b < 256; b++)
-            if (l2.tlb_array[b] != '0)
-                fail($sformatf("TLB beat %0d not scrubbed", b));
-        for (int b = 0; b < BEATS; b++)
-            if (l2.beat_writes[b] == 0)
-                fail($sformatf("beat %0d never written in the scrub", b));
-        if (agent.refill_requests != 0)
-            fail("refills after an uncorrectable image word");
-        settle();
-        read_status(status);
-        if (!status[5] || !status[3] || status[26:16] != 11'd1024)
-            fail($sformatf("STATUS %08h after an uncorrectable image word", status));
-        expect_irq_bit(IRQ_ECC, 1, "ecc_error");
+        run_scrub(40 + $urandom_range(400));
         read_counter(REG_UNCORRECT, uncorrect);
         if (uncorrect - uncorrect_base != agent.injected_double)
             fail("UNCORRECT missed the image word");
@@ -1432,6 +1447,35 @@ module iguana_sre_tb;
         for (int i = 0; i < 8; i++)
             l2.miss_queue.push_back($urandom_range(1023));
         wait_core(40);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test: restores with no core reset between them
+    // ----------------------------------------------------------------
+
+    task automatic test_restore_again();
+
+        // Scrub for a double error near the end of the stream, then a clean
+        // restore
+        load_restore_case("light");
+        run_scrub(agent.saved_count - 1 - $urandom_range(5));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        load_restore_case("one_set");
+        run_restore(1);
+
+        // Two restores after a core reset, the second at one word a cycle
+        reset_and_flush();
+        load_restore_case("one_set");
+        run_restore(1);
+        run_restore(1);
+
+        // Save of the restored arrays
+        dirty_lines = 0;
+        for (int line = 0; line < LINES; line++)
+            if (agent.saved_state[line] == 2'd3)
+                dirty_lines++;
+        agent.expected_dirty = dirty_lines;
+        run_save(1);
     endtask
 
     // ----------------------------------------------------------------
@@ -1539,18 +1583,19 @@ module iguana_sre_tb;
         power_on();
 
         case (test)
-            "workload":     test_workload();
-            "sparse":       test_sparse();
-            "backpressure": test_backpressure();
-            "random":       test_random();
-            "promotion":    test_promotion();
-            "core_reset":   test_core_reset();
-            "reset_edges":  test_reset_edges();
-            "fabric_reset": test_fabric_reset();
-            "reset_length": test_reset_length();
-            "ecc":          test_ecc();
-            "registers":    test_registers();
-            default:        fail({"unknown test ", test});
+            "workload":      test_workload();
+            "sparse":        test_sparse();
+            "backpressure":  test_backpressure();
+            "random":        test_random();
+            "promotion":     test_promotion();
+            "core_reset":    test_core_reset();
+            "reset_edges":   test_reset_edges();
+            "fabric_reset":  test_fabric_reset();
+            "reset_length":  test_reset_length();
+            "ecc":           test_ecc();
+            "registers":     test_registers();
+            "restore_again": test_restore_again();
+            default:         fail({"unknown test ", test});
         endcase
 
         wait_core(20);

@@ -50,6 +50,7 @@ module sre_tb_l2 (
     bit rd_stress         = 0;
     bit readback_misses   = 0;
     bit expect_restored   = 0;
+    bit image_in_order    = 1;
     bit quiet             = 0;
 
     // ----------------------------------------------------------------
@@ -77,6 +78,10 @@ module sre_tb_l2 (
     int miss_queue [$];
     int readback_sets [$];
 
+    bit restore_open;
+    int image_next;
+    int readback_order [$];
+
     function automatic void fail(input string text);
         errors++;
         if (errors <= 20)
@@ -101,6 +106,22 @@ module sre_tb_l2 (
         image_writes = 0;
         expect_restored = 0;
         write_allowed = 1;
+        restore_open = 1;
+        image_next = 0;
+        readback_order.delete();
+    endfunction
+
+    // DONE seen: every beat written once, and nothing more until the next restore
+    function automatic void end_restore();
+        int missing = 0;
+        for (int b = 0; b < BEATS; b++)
+            if (image_in_order ? beat_writes[b] != 1 : beat_writes[b] == 0) begin
+                missing++;
+                if (missing <= 4)
+                    fail($sformatf("image beat %0d written %0d times before DONE", b,
+                                   beat_writes[b]));
+            end
+        restore_open = 0;
     endfunction
 
     function automatic int beat_number(input int array, input int index);
@@ -175,6 +196,14 @@ module sre_tb_l2 (
             if (array == 0)
                 tag_reads++;
 
+            // The refill walk follows the image phase
+            if (array == 0 && restore_open) begin
+                if (image_in_order && image_next < BEATS && readback_order.size() == 0)
+                    fail($sformatf("tag read-back of set %0d while image beat %0d is unwritten",
+                                   index, image_next));
+                readback_order.push_back(index);
+            end
+
             // The walk holds a set from before its read-back until after its
             // last line write, so this count never exceeds the engine's.
             if (array == 0 && write_allowed && set_remaining[index] > 0 && !set_read_back[index]) begin
@@ -226,6 +255,18 @@ module sre_tb_l2 (
             fail("image write with nonzero sampled_west_wr_state");
         image_writes++;
         beat_writes[beat_number(array, index)]++;
+
+        // Beats come in stream order, once each, only inside a restore
+        if (!restore_open)
+            fail($sformatf("image beat %0d written outside a restore", beat_number(array, index)));
+        else if (image_in_order && beat_number(array, index) != image_next)
+            fail($sformatf("image beat %0d written where beat %0d is due",
+                           beat_number(array, index), image_next));
+        if (image_in_order)
+            image_next = beat_number(array, index) + 1;
+        else if (image_next < BEATS)
+            image_next++;
+
         if (array == 0) begin
             int valid_ways = 0;
             tag_array[index] = sampled_west_wr_data;
@@ -269,6 +310,7 @@ module sre_tb_l2 (
         // The L2 shares rst_core_n and drops its reads; under stress it offers
         // read data through the reset to show that none is taken.
         if (!rst_core_n) begin
+            restore_open = 0;
             read_array.delete();
             read_index.delete();
             read_due.delete();
@@ -401,6 +443,8 @@ module sre_tb_l2 (
         answers_total = 0;
         sets_held = 0;
         peak_sets_held = 0;
+        restore_open = 0;
+        image_next = 0;
         for (int s = 0; s < 1024; s++) begin
             set_remaining[s] = -1;
             set_complete_cycle[s] = -1;
