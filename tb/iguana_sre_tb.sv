@@ -1013,6 +1013,8 @@ module iguana_sre_tb;
     // ----------------------------------------------------------------
 
     task automatic test_random();
+        int shared;
+
         agent.tx_ready_percent = 40 + $urandom_range(40);
         agent.rx_gap_percent = $urandom_range(50);
         l2.req_ready_percent = 40 + $urandom_range(40);
@@ -1022,8 +1024,18 @@ module iguana_sre_tb;
         agent.grant_shared_percent = 30;
         load_case("sparse");
         run_save(1);
+
+        // Misses at random and two and three cycles after the last line
+        // write of each set. Some of those writes meet the read-back of a set
+        // without valid ways, which completes in the same cycle.
         l2.miss_percent = 3;
+        l2.chase_completions = 1;
         run_restore(1);
+        l2.chase_completions = 0;
+        shared = shared_completions();
+        $display("%0d sets completed in the cycle of another set's read-back", shared);
+        if (shared == 0)
+            fail("no set completed in the cycle of another set's read-back");
     endtask
 
     // ----------------------------------------------------------------
@@ -1114,7 +1126,123 @@ module iguana_sre_tb;
         if (misses != (l2.misses_accepted > 65535 ? 65535 : l2.misses_accepted))
             fail($sformatf("MISSES is %0d, the side band answered %0d", misses,
                            l2.misses_accepted));
+
+        // Misses around the start of a restore, then answers around the
+        // last refill write of a set, each in a restore that a core reset ends
+        reset_and_flush();
+        check_restore_start_misses();
+        reset_and_flush();
+        check_restored_edge();
+        reset_and_flush();
     endtask
+
+    task automatic wait_readbacks(input int count);
+        int start = cycle;
+        while (l2.readback_order.size() < count) begin
+            @(posedge clk_core);
+            if (cycle - start > 20000) begin
+                fail($sformatf("refill walk read back %0d sets, %0d expected",
+                               l2.readback_order.size(), count));
+                return;
+            end
+        end
+    endtask
+
+    // Every set waits after a core reset, so each miss joins the queue
+    // whether the engine looks it up before or after RESTORE takes effect.
+    task automatic check_restore_start_misses();
+        int promotions_base;
+        int promotions;
+        int request_cycle;
+        int queued [$];
+        string offsets = "";
+
+        load_restore_case("one_set");
+        read_counter(REG_PROMOTIONS, promotions_base);
+        l2.clear_answer_log();
+        l2.log_answers = 1;
+        start_restore();
+        for (int i = 0; i < 12; i++)
+            l2.miss_queue.push_back(100 + i);
+        wait (agent.restore_request_seen);
+        request_cycle = cycle;
+        wait_core(24);
+        l2.log_answers = 0;
+
+        if (l2.logged_set.size() != 12)
+            fail($sformatf("%0d of 12 misses around RESTORE answered", l2.logged_set.size()));
+        foreach (l2.logged_set[i]) begin
+            offsets = {offsets, $sformatf(" %0d", l2.logged_accept_cycle[i] - request_cycle)};
+            if (!l2.logged_restored[i] && queued.size() < 8)
+                queued.push_back(l2.logged_set[i]);
+        end
+        $display("misses around RESTORE accepted at%s cycles from RESTORE_REQ", offsets);
+
+        wait_readbacks(queued.size());
+        settle();
+        read_counter(REG_PROMOTIONS, promotions);
+        if (promotions - promotions_base != queued.size())
+            fail($sformatf("PROMOTIONS rose by %0d for %0d misses to waiting sets around RESTORE",
+                           promotions - promotions_base, queued.size()));
+        foreach (queued[i])
+            if (l2.readback_order[i] != queued[i])
+                fail($sformatf("refill walk pick %0d is set %0d, set %0d expected from the promotion queue",
+                               i, l2.readback_order[i], queued[i]));
+    endtask
+
+    // Set 3 holds the only valid ways, and the L2 offers it in every cycle
+    // from RESTORE_REQ. The L2 judges each answer against W, the cycle in
+    // which the set's last line write was accepted.
+    task automatic check_restored_edge();
+        int last_write;
+        int offered = 0;
+        string answers = "";
+
+        load_restore_case("one_set");
+        agent.refill_delay_min = 1;
+        agent.refill_delay_max = 6;
+        start_restore();
+        wait (agent.restore_request_seen);
+        l2.clear_answer_log();
+        l2.log_answers = 1;
+        l2.miss_low = 3;
+        l2.miss_high = 3;
+        l2.miss_percent = 100;
+        wait (l2.set_complete_cycle[3] >= 0);
+        last_write = l2.set_complete_cycle[3];
+        wait_core(42);
+        l2.miss_percent = 0;
+        wait_core(8);
+        l2.log_answers = 0;
+
+        foreach (l2.logged_set[i]) begin
+            int offset = l2.logged_accept_cycle[i] - last_write;
+            if (offset >= 0 && offset <= 40)
+                offered++;
+            if (offset >= 0 && offset <= 3)
+                answers = {answers, l2.logged_restored[i] ? " restored" : " waiting"};
+        end
+        $display("set 3 answers to accesses at W to W+3:%s", answers);
+        if (offered != 41)
+            fail($sformatf("set 3 offered in %0d of the 41 cycles from W to W+40", offered));
+        l2.miss_low = 0;
+        l2.miss_high = 1023;
+        agent.refill_delay_max = 24;
+    endtask
+
+    // Sets with valid ways whose last line write was accepted in the cycle in
+    // which the walk took the read-back of a set without one
+    function automatic int shared_completions();
+        bit readback_at [int];
+        int count = 0;
+        for (int s = 0; s < 1024; s++)
+            if (!l2.set_refilled[s] && l2.readback_cycle[s] >= 0)
+                readback_at[l2.readback_cycle[s]] = 1;
+        for (int s = 0; s < 1024; s++)
+            if (l2.set_refilled[s] && readback_at.exists(l2.set_complete_cycle[s]))
+                count++;
+        return count;
+    endfunction
 
     // ----------------------------------------------------------------
     // Test: core reset in mid-traffic (R4, R8)

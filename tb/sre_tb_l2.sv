@@ -51,6 +51,8 @@ module sre_tb_l2 (
     bit readback_misses   = 0;
     bit expect_restored   = 0;
     bit image_in_order    = 1;
+    bit log_answers       = 0;
+    bit chase_completions = 0;
     bit quiet             = 0;
 
     // ----------------------------------------------------------------
@@ -79,8 +81,14 @@ module sre_tb_l2 (
     int readback_sets [$];
 
     bit restore_open;
+    bit completions_valid;
+    bit set_refilled [1024];
     int image_next;
     int readback_order [$];
+    int readback_cycle [1024];
+    int logged_accept_cycle [$];
+    int logged_set [$];
+    bit logged_restored [$];
 
     function automatic void fail(input string text);
         errors++;
@@ -107,8 +115,13 @@ module sre_tb_l2 (
         expect_restored = 0;
         write_allowed = 1;
         restore_open = 1;
+        completions_valid = 1;
         image_next = 0;
         readback_order.delete();
+        for (int s = 0; s < 1024; s++) begin
+            readback_cycle[s] = -1;
+            set_refilled[s] = 0;
+        end
     endfunction
 
     // DONE seen: every beat written once, and nothing more until the next restore
@@ -122,6 +135,12 @@ module sre_tb_l2 (
                                    beat_writes[b]));
             end
         restore_open = 0;
+    endfunction
+
+    function automatic void clear_answer_log();
+        logged_accept_cycle.delete();
+        logged_set.delete();
+        logged_restored.delete();
     endfunction
 
     function automatic int beat_number(input int array, input int index);
@@ -246,6 +265,12 @@ module sre_tb_l2 (
                     set_complete_cycle[set] = cycle;
                     if (set_read_back[set])
                         sets_held--;
+                    if (chase_completions) begin
+                        chase_due.push_back(cycle + 1);
+                        chase_set.push_back(set);
+                        chase_due.push_back(cycle + 2);
+                        chase_set.push_back(set);
+                    end
                 end
             end
             return;
@@ -274,6 +299,7 @@ module sre_tb_l2 (
                 if (sampled_west_wr_data[32 * w + 30 +: 2] != 0)
                     valid_ways++;
             set_remaining[index] = valid_ways;
+            set_refilled[index] = valid_ways > 0;
             if (valid_ways == 0)
                 set_complete_cycle[index] = cycle;
         end else if (array == 1) begin
@@ -311,6 +337,7 @@ module sre_tb_l2 (
         // read data through the reset to show that none is taken.
         if (!rst_core_n) begin
             restore_open = 0;
+            completions_valid = 0;
             read_array.delete();
             read_index.delete();
             read_due.delete();
@@ -329,6 +356,8 @@ module sre_tb_l2 (
             if (west_rd_valid && sampled_west_rd_ready) begin
                 if (rd_is_image)
                     beat_accept_cycle[rd_beat] = cycle;
+                if (rd_is_image && rd_beat < 1024 && restore_open)
+                    readback_cycle[rd_beat] = cycle;
                 west_rd_valid <= 1'b0;
             end
             if (!west_rd_valid || sampled_west_rd_ready) begin
@@ -356,10 +385,34 @@ module sre_tb_l2 (
     int answer_set [$];
     bit answer_allowed [$];
 
+    // Accesses to a set that has just completed, timed to be accepted two and
+    // three cycles after its last line write
+    int chase_due [$];
+    int chase_set [$];
+
     // A write and a miss of one cycle run in separate processes, so the
     // check waits for the answer, when both are recorded.
     function automatic bit restored_by(input int set, input int accept_cycle);
-        return set_complete_cycle[set] >= 0 && set_complete_cycle[set] <= accept_cycle;
+        return set_complete_cycle[set] >= 0 && set_complete_cycle[set] < accept_cycle;
+    endfunction
+
+    // An access accepted in the cycle of the set's last line write or before
+    // is answered not restored, and one accepted two or more cycles after it
+    // is answered restored.
+    function automatic void check_answer(input int set, input int accepted, input bit restored,
+                                         input bit allowed);
+        int last_write = set_complete_cycle[set];
+        bit refilled = completions_valid && set_refilled[set];
+        if (restored && !allowed && refilled && last_write == accepted)
+            fail($sformatf("set %0d answered restored for an access accepted in the cycle of its last refill write",
+                           set));
+        else if (restored && !allowed && !restored_by(set, accepted))
+            fail($sformatf("set %0d answered restored before its refills were written", set));
+        if (!restored && refilled && last_write >= 0 && accepted >= last_write + 2)
+            fail($sformatf("set %0d answered not restored for an access accepted %0d cycles after its last refill write",
+                           set, accepted - last_write));
+        if (!restored && expect_restored)
+            fail($sformatf("set %0d answered not restored after the restore", set));
     endfunction
 
     always @(posedge clk_core) begin
@@ -369,6 +422,8 @@ module sre_tb_l2 (
             answer_due.delete();
             answer_set.delete();
             answer_allowed.delete();
+            chase_due.delete();
+            chase_set.delete();
         end else begin
             if (answer_due.size() > 0 && answer_due[0] < cycle) begin
                 fail($sformatf("no answer for the miss to set %0d", answer_set[0]));
@@ -383,13 +438,13 @@ module sre_tb_l2 (
                     answers_total++;
                     if (sampled_west_miss_answer_restored)
                         answers_restored++;
-                    if (sampled_west_miss_answer_restored && !answer_allowed[0] &&
-                        !restored_by(answer_set[0], cycle - 3))
-                        fail($sformatf("set %0d answered restored before its refills were written",
-                                       answer_set[0]));
-                    if (!sampled_west_miss_answer_restored && expect_restored)
-                        fail($sformatf("set %0d answered not restored after the restore",
-                                       answer_set[0]));
+                    if (log_answers) begin
+                        logged_accept_cycle.push_back(cycle - 3);
+                        logged_set.push_back(answer_set[0]);
+                        logged_restored.push_back(sampled_west_miss_answer_restored);
+                    end
+                    check_answer(answer_set[0], cycle - 3, sampled_west_miss_answer_restored,
+                                 answer_allowed[0]);
                     answer_due.pop_front();
                     answer_set.pop_front();
                     answer_allowed.pop_front();
@@ -413,6 +468,10 @@ module sre_tb_l2 (
         if (!(west_miss_valid && !sampled_west_miss_ready)) begin
             if (!rst_core_n && !miss_stress) begin
                 west_miss_valid <= 1'b0;
+            end else if (chase_due.size() > 0 && chase_due[0] <= cycle) begin
+                west_miss_valid <= 1'b1;
+                west_miss_set <= 10'(chase_set.pop_front());
+                chase_due.pop_front();
             end else if (miss_queue.size() > 0) begin
                 west_miss_valid <= 1'b1;
                 west_miss_set <= 10'(miss_queue.pop_front());
@@ -444,11 +503,14 @@ module sre_tb_l2 (
         sets_held = 0;
         peak_sets_held = 0;
         restore_open = 0;
+        completions_valid = 0;
         image_next = 0;
         for (int s = 0; s < 1024; s++) begin
             set_remaining[s] = -1;
             set_complete_cycle[s] = -1;
             set_read_back[s] = 0;
+            readback_cycle[s] = -1;
+            set_refilled[s] = 0;
         end
     end
 
