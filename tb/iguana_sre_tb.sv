@@ -326,6 +326,22 @@ module iguana_sre_tb;
                            sampled_valid[0], sampled_valid[1], sampled_valid[2]));
     endfunction
 
+    // AHB-Lite wants hreadyout high for the whole of HRESETn, so it is
+    // polled from the assertion on, between clock edges as well.
+    realtime fabric_reset_time;
+
+    always @(negedge rst_fabric_n) begin
+        fabric_reset_time = $realtime;
+        while (!rst_fabric_n) begin
+            #0.05;
+            if (ahb.checking && !rst_fabric_n && !ahb_hreadyout) begin
+                fail($sformatf("ahb_hreadyout low %0.2f ns after rst_fabric_n was asserted",
+                               $realtime - fabric_reset_time));
+                break;
+            end
+        end
+    end
+
     // ----------------------------------------------------------------
     // Register access
     // ----------------------------------------------------------------
@@ -1354,9 +1370,12 @@ module iguana_sre_tb;
         first_cycle_access();
     endtask
 
+    bit held_write_done;
+
     task automatic test_fabric_reset();
         logic [31:0] status;
         bit pending_seen;
+        bit held_low;
 
         // Registers reset alone, access in the first cycle
         reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -1389,6 +1408,37 @@ module iguana_sre_tb;
             fail("STATUS.pending never seen during a command crossing");
         if (status[4] || !status[3])
             fail($sformatf("STATUS %08h after RELEASE", status));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // Fabric reset between two edges while a COMMAND write is held in its
+        // data phase
+        held_write_done = 0;
+        reg_write(REG_COMMAND, COMMAND_RELEASE);
+        fork
+            begin
+                ahb.write(REG_COMMAND, COMMAND_RELEASE);
+                held_write_done = 1;
+            end
+        join_none
+        held_low = 0;
+        for (int i = 0; i < 40 && !held_low; i++) begin
+            @(negedge clk_fabric);
+            held_low = !ahb_hreadyout;
+        end
+        if (!held_low)
+            fail("a COMMAND write while STATUS.pending is 1 never held ahb_hreadyout low");
+        #0.3;
+        rst_fabric_n = 1'b0;
+        wait_fabric(4);
+        #0.3;
+        rst_fabric_n = 1'b1;
+        wait (held_write_done);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        wait_core(80);
+        settle();
+        read_status(status);
+        if (status[4] || !status[3])
+            fail($sformatf("STATUS %08h after a fabric reset in a held data phase", status));
         reg_write(REG_IRQ_STATUS, 32'hF);
 
         // Fabric reset in each cycle of a crossing: executed once or not at all
