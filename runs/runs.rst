@@ -36,6 +36,9 @@ trial-2  756fc93  cts     -27.5     -0.08     +5.0       --        --   16,886  
 trial-2  756fc93  groute  -34.3     -0.36     +4.4       0         --   16,981      no overflow
 trial-2  756fc93  route   -27.2     -0.91     -25.6      0         0    --          ECO starts further off; rst_fabric_n bound -2.2 ps, which no repair changed (trial_2.rst)
 trial-2  ba34be6  eco     +5.4      0         +6.0       --        0    --          path sizing took the rst_fabric_n bound to +5.7 ps; skew stage swapped nothing; sign-off: SIGNOFF FAIL, clock-pin slew at TT 73.7 ps on 2 registers; reverted (trial_2.rst)
+clean-2  3470664  placed  +15.3     0         -3.5       --        --   16,192      mended RTL placed at clean-1's slack (clean_2.rst)
+clean-2  3470664  cts     -12.4     -0.01     +4.8       --        --   17,080      rst_fabric_n bound as in clean-1
+clean-2  3470664  groute  -18.9     -0.57     +5.0       0         --   17,241      no overflow; 734 hold buffers
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -72,6 +75,11 @@ skew and final stages followed. The full sign-off run on its final
 database passed 28 checks and failed clocks, on the clock-pin slew of
 two registers at TT, and commit c3e5b50 reverted ba34be6; clean-1's
 database stays the signed-off one.
+
+clean-2 builds every stage from the committed files of commit 3470664,
+the RTL with the mends of the faults found after clean-1's sign-off,
+into an empty build folder (``make route NUM_THREADS=8``,
+``runs/clean_2.rst``). Its later stages are still to be run.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS
