@@ -57,8 +57,8 @@ fails on the frozen RTL:
 * The hand-off SDC was the flow's, in which `scan_en` is a timed data
   input, and the timing views were written under it. `make handoff` now
   writes the func and shift SDCs as signed off and the views under func
-  (commit 5ac0ebd). It has not yet run on a database of the current
-  design.
+  (commit 5ac0ebd). It has not yet run on a routed database of the
+  current design.
 
 ## Targets and results
 
@@ -141,7 +141,10 @@ Open:
   not run on the current RTL. Until that sign-off passes, the design is
   not signed off.
 * The hand-off stage now writes the func and shift SDCs and the timing
-  views under func, but has not run on a database since that change.
+  views under func. Its three sessions were run once on a stand-in: the
+  placed database of the current design, with a SPEF of one net, where
+  the func SDC held `scan_en` at 0 and the shift SDC at 1 with both
+  clocks at 10 ns. It has not run on a routed database since the change.
 * One mutant of the ring survives (control 19 of 20, within the bar of
   14): `to_fifo` stuck at 1 in the input select of FIFO entry 2
   (`rtl/sre_ring.sv`, `take_input`). By reasoning it changes no output:
