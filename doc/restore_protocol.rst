@@ -345,5 +345,8 @@ ascending scan in the cycle in which an access to set 1 is looked up, so
 set 1 is queued while it is issued, and the queue later hands it to the
 walk a second time. Run test=promotion sends two accesses to each set as
 its tag beat is read back, accesses to issued sets with refills in flight
-and further accesses at random. No run times an access into the cycle in
-which the walk picks a set or into the cycle of a set's last refill write.
+and further accesses at random. In a restore of its own it also offers
+one set in every cycle from RESTORE_REQ, so that accesses fall in the
+cycle of the set's last refill write and in each cycle after it, and run
+test=random offers each set again as it completes. No run times an access
+into the cycle in which the walk picks a set.
