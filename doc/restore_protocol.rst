@@ -57,10 +57,13 @@ interface specification, the sentence to be added is given.
 An in-flight count per set that reaches zero does not show that the set
 is complete, because the walk can still be waiting for a free tag before
 the set's next request (counterexample C1). The restored bit is therefore
-set from the state after each cycle: the set is issued, its in-flight count
-is zero, and the walk is not holding it in read-back or request issue. A
-last write and the walk leaving the set in the same cycle then still mark
-the set.
+set when the set first reaches this state: it is issued, its in-flight
+count is zero, and the walk no longer holds it in read-back or request
+issue. The issue of a set with a valid way ends with a request, so the
+state is reached either by the accepted last write of a set whose issue
+has ended or by the end of issue of a set without a valid way. The
+design decodes completion from these two events, and marks both sets in
+one cycle when they coincide.
 
 Iguana-SRE interface, section 4.3: "A set is restored once the walk has sent a
 REFILL_REQ for every valid way of the set and the west writes of all of
