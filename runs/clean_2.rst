@@ -70,13 +70,18 @@ global wire); the congestion map's usage has a mean of 68.8% and no
 routing cell over 100%. ``runs/clean_2/stages.rpt`` holds the stage
 reports' heads, the macro clock leads and the congestion summary.
 
-The detailed route of this database has not been completed.
+The detailed route of this database has not been completed. It ran at
+8 threads from 15:02 (UTC) with a peak of about 44 GB, and its first
+two iterations left 60,404 and 15,296 violations (clean-1: 55,169 and
+11,187), taking about 34 and 43 minutes (clean-1's first took 25). Its
+third iteration was still running when this record was written, and
+the stage was stopped there, so it must be run again.
 
 3. Not run
 ==========
 
-The detailed route, the routed ECO, skew, final, GDS and hand-off stages and the full
-sign-off run have not been made on this design; ``make signoff`` from
-the global route database runs them (about 5 h 30 min at 8 threads with
+The detailed route, the routed ECO, skew, final, GDS and hand-off
+stages and the full sign-off run have not been made on this design; ``make signoff`` from
+the global route database runs them (about six hours at 8 threads with
 clean-1's times). The gate-level runs, equivalence, crossings, DRC and
 LVS of the current RTL are therefore open.

@@ -23,7 +23,7 @@ from the committed files into an empty build folder; it has reached
 global route (no overflow; setup -18.9 ps on the rst_fabric_n bound, hold
 +5.0 ps), and the detailed route, the routed ECO, the skew stage, the
 final database, the hand-off views and the sign-off run are still to be made
-(about 5 h 30 min here). Run clean-1, whose figures stood in this file
+(about six hours here at 8 threads). Run clean-1, whose figures stood in this file
 up to commit 5a2c955, signed off the RTL of commit 0b6c109: its full sign-off run ended
 `SIGNOFF PASS` (29 checks passed; frozen, antenna, rebuilt, levels and
 record had nothing to judge) and its release run as well (30 checks
