@@ -241,6 +241,8 @@ was reverted (above), and a trial of the revert, commit c3e5b50, passed
 in 1,616 s with the machine otherwise idle (placement 1,313 s). A
 trial of commit 3470664, the mended RTL, passed in 2,092 s at 8
 threads beside the synthesis, placement and clock tree stages of run
-clean-2 (placement 1,677 s).
+clean-2 (placement 1,677 s), and a trial of commit 49a96cf, with the
+final bench, passed in 2,819 s with the machine otherwise idle
+(placement 2,167 s).
 
 Build results go to `build/`, which is not committed.
