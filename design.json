@@ -80,7 +80,8 @@
       "+test=reset_length",
       "+test=ecc",
       "+test=registers",
-      "+test=restore_again"
+      "+test=restore_again",
+      "+test=status_with_event"
     ]
   },
   "spec": "doc/plan.rst",

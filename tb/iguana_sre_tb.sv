@@ -43,6 +43,10 @@ module iguana_sre_tb;
 
     localparam int WATCHDOG_CYCLES = 200000;
 
+    localparam int RELEASE_ROUNDS = 120;
+    localparam int SAVE_ROUNDS    = 6;
+    localparam int SCRUB_ROUNDS   = 8;
+
     // ----------------------------------------------------------------
     // Design
     // ----------------------------------------------------------------
@@ -1657,6 +1661,129 @@ module iguana_sre_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Test: the STATUS copy that carries an event
+    // ----------------------------------------------------------------
+
+    // IRQ_STATUS.done and ecc_error are set with the STATUS copy that
+    // follows the event, so every read after the first IRQ_STATUS read with
+    // the bit set shows the event's effect (interface specification,
+    // section 5.1). IRQ_STATUS and a register of the copy are read
+    // alternately with no idle cycle until the bit reads 1, and the two
+    // reads that follow are checked. A random wait before each command
+    // moves the event against the copy's request and acknowledge loop. The
+    // rejected event changes no field of the copy, so it has no such check.
+
+    int event_checks;
+    int event_misses;
+    int event_misses_by_read [string];
+
+    function automatic void check_event_copy(input string what, input logic [31:0] data,
+                                             input logic [31:0] mask, input logic [31:0] value);
+        event_checks++;
+        if ((data & mask) != (value & mask)) begin
+            event_misses++;
+            if (event_misses_by_read.exists(what))
+                event_misses_by_read[what]++;
+            else
+                event_misses_by_read[what] = 1;
+            fail($sformatf("%s reads %08h after the interrupt bit, expected %08h under mask %08h",
+                           what, data, value, mask));
+        end
+    endfunction
+
+    task automatic test_status_with_event();
+        localparam logic [31:0] RESTORED_MASK = 32'h07FF_003F;
+        localparam logic [31:0] RESTORED = {5'd0, 11'd1024, 10'd0, 6'b001000};
+        localparam logic [31:0] SCRUBBED = {5'd0, 11'd1024, 10'd0, 6'b101000};
+        logic [31:0] first;
+        logic [31:0] second;
+        bit seen;
+        int uncorrect;
+
+        event_checks = 0;
+        event_misses = 0;
+
+        // RELEASE after a core reset and the flush
+        for (int i = 0; i < RELEASE_ROUNDS; i++) begin
+            reset_and_flush();
+            wait_fabric($urandom_range(15));
+            ahb.poll_flag(1, REG_COMMAND, COMMAND_RELEASE, IRQ_DONE, REG_STATUS, REG_STATUS, 4000,
+                          first, second, seen);
+            check_event_copy("STATUS after RELEASE", first, RESTORED_MASK, RESTORED);
+            check_event_copy("second STATUS after RELEASE", second, RESTORED_MASK, RESTORED);
+            reg_write(REG_IRQ_STATUS, 32'hF);
+        end
+
+        // SAVE, then RESTORE of the image of that save, with no core reset
+        load_restore_case("one_set");
+        run_restore(0);
+        dirty_lines = 0;
+        for (int line = 0; line < LINES; line++)
+            if (agent.saved_state[line] == 2'd3)
+                dirty_lines++;
+        for (int i = 0; i < SAVE_ROUNDS; i++) begin
+            agent.expected_dirty = dirty_lines;
+            agent.begin_save();
+            l2.write_allowed = 0;
+            wait_fabric($urandom_range(15));
+            ahb.poll_flag(1, REG_COMMAND, COMMAND_SAVE, IRQ_DONE, REG_STATUS, REG_STATUS, 40000,
+                          first, second, seen);
+            check_event_copy("STATUS after SAVE", first, 32'h17, 32'h0);
+            check_event_copy("second STATUS after SAVE", second, 32'h17, 32'h0);
+            wait_done(60000);
+            check_save(0);
+
+            scramble_l2();
+            agent.begin_restore();
+            l2.begin_restore();
+            peak_refills = 0;
+            wait_fabric($urandom_range(15));
+            ahb.poll_flag(1, REG_COMMAND, COMMAND_RESTORE, IRQ_DONE, REG_STATUS, REG_STATUS, 40000,
+                          first, second, seen);
+            check_event_copy("STATUS after RESTORE", first, RESTORED_MASK, RESTORED);
+            check_event_copy("second STATUS after RESTORE", second, RESTORED_MASK, RESTORED);
+            finish_restore(0);
+        end
+
+        // RESTORE with a double error in one image word: ecc_error with
+        // UNCORRECT and STATUS.image_error, then done after the scrub
+        for (int i = 0; i < SCRUB_ROUNDS; i++) begin
+            read_counter(REG_UNCORRECT, uncorrect);
+            agent.image_double_word = $urandom_range(agent.saved_count - 1);
+            l2.image_in_order = 0;
+            scramble_l2();
+            agent.begin_restore();
+            l2.begin_restore();
+            wait_fabric($urandom_range(15));
+            if (i % 2 == 0) begin
+                ahb.poll_flag(1, REG_COMMAND, COMMAND_RESTORE, IRQ_ECC, REG_UNCORRECT, REG_STATUS,
+                              40000, first, second, seen);
+                check_event_copy("UNCORRECT after ecc_error", first, 32'hFFFF, uncorrect + 1);
+                check_event_copy("STATUS after ecc_error", second, 32'h20, 32'h20);
+            end else begin
+                ahb.poll_flag(1, REG_COMMAND, COMMAND_RESTORE, IRQ_ECC, REG_STATUS, REG_UNCORRECT,
+                              40000, first, second, seen);
+                check_event_copy("STATUS after ecc_error", first, 32'h20, 32'h20);
+                check_event_copy("UNCORRECT after ecc_error", second, 32'hFFFF, uncorrect + 1);
+            end
+            ahb.poll_flag(0, REG_COMMAND, 32'h0, IRQ_DONE, REG_STATUS, REG_STATUS, 40000, first,
+                          second, seen);
+            check_event_copy("STATUS after the scrub", first, RESTORED_MASK, SCRUBBED);
+            check_event_copy("second STATUS after the scrub", second, RESTORED_MASK, SCRUBBED);
+            wait_done(200000);
+            l2.end_restore();
+            l2.image_in_order = 1;
+            agent.image_double_word = -1;
+            reg_write(REG_IRQ_STATUS, 32'hF);
+        end
+
+        $display("%0d of %0d reads after an interrupt bit showed the state from before the event",
+                 event_misses, event_checks);
+        foreach (event_misses_by_read[what])
+            $display("  %s: %0d", what, event_misses_by_read[what]);
+    endtask
+
+    // ----------------------------------------------------------------
     // Test: registers, IRQ and commands
     // ----------------------------------------------------------------
 
@@ -1773,6 +1900,7 @@ module iguana_sre_tb;
             "ecc":           test_ecc();
             "registers":     test_registers();
             "restore_again": test_restore_again();
+            "status_with_event": test_status_with_event();
             default:         fail({"unknown test ", test});
         endcase
 

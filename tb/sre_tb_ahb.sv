@@ -138,6 +138,80 @@ module sre_tb_ahb (
         read_data = sampled_rdata;
     endtask
 
+    // Reads IRQ_STATUS and the register at FIRST alternately, each address
+    // phase in the data phase of the transfer before, until bit FLAG of
+    // IRQ_STATUS reads 1; then reads the register at SECOND once. FIRST_DATA
+    // is the read of FIRST that directly follows that IRQ_STATUS read and
+    // SECOND_DATA the read after it. With WITH_WRITE the first IRQ_STATUS
+    // read overlaps the data phase of a write of DATA to ADDRESS.
+    task automatic poll_flag(input bit with_write, input logic [7:0] address,
+                             input logic [31:0] data, input int flag, input logic [7:0] first,
+                             input logic [7:0] second, input int limit,
+                             output logic [31:0] first_data, output logic [31:0] second_data,
+                             output bit seen);
+        localparam logic [7:0] IRQ_STATUS = 8'h0C;
+        int waits;
+        int reads;
+        int after;
+        bit in_flight_valid;
+        bit next_valid;
+        logic [7:0] in_flight;
+        logic [7:0] next;
+        seen = 0;
+        after = 0;
+        reads = 0;
+        first_data = '0;
+        second_data = '0;
+        next_edge();
+        if (with_write) begin
+            address_phase(address, 1'b1);
+            wait_ready(waits);
+            ahb_hwdata = data;
+        end
+        address_phase(IRQ_STATUS, 1'b0);
+        in_flight = IRQ_STATUS;
+        in_flight_valid = 1;
+        wait_ready(waits);
+        while (in_flight_valid) begin
+            next_valid = 1;
+            if (!seen)
+                next = (in_flight == IRQ_STATUS) ? first : IRQ_STATUS;
+            else if (after == 1)
+                next = second;
+            else
+                next_valid = 0;
+            if (next_valid) begin
+                address_phase(next, 1'b0);
+                if (seen)
+                    after++;
+            end else begin
+                idle_bus();
+            end
+            wait_ready(waits);
+            // sampled_rdata now holds the read of in_flight
+            if (in_flight == IRQ_STATUS && !seen) begin
+                if (sampled_rdata[flag]) begin
+                    seen = 1;
+                    after = 1;
+                end
+            end else if (seen) begin
+                if (after == 2 && next_valid)
+                    first_data = sampled_rdata;
+                else
+                    second_data = sampled_rdata;
+            end
+            in_flight = next;
+            in_flight_valid = next_valid;
+            reads++;
+            if (!seen && reads > limit) begin
+                fail($sformatf("IRQ_STATUS bit %0d not set within %0d reads", flag, limit));
+                idle_bus();
+                next_edge();
+                break;
+            end
+        end
+    endtask
+
     initial begin
         errors = 0;
         reset_edges = 0;
