@@ -130,6 +130,10 @@ module iguana_sre (
     logic         event_done;
     logic         event_ecc_error;
     logic         event_rejected;
+    logic         walk_event_done;
+    logic         walk_event_rejected;
+    logic         port_ecc_error;
+    logic         port_ecc_error_counted;
 
     sre_ahb_regs u_ahb_regs (
         .clk_fabric       (clk_fabric),
@@ -426,8 +430,8 @@ module iguana_sre (
         .reset               (reset),
         .command_valid       (command_valid),
         .command             (command),
-        .event_done          (event_done),
-        .event_rejected      (event_rejected),
+        .event_done          (walk_event_done),
+        .event_rejected      (walk_event_rejected),
         .phase               (phase),
         .image_error         (image_error),
         .save_words          (save_words),
@@ -754,7 +758,7 @@ module iguana_sre (
         .image_end_event         (image_end_event),
         .flush_ack_event         (flush_ack_event),
         .image_error_event       (image_error_event),
-        .ecc_error_event         (event_ecc_error),
+        .ecc_error_event         (port_ecc_error),
         .corrected_words         (corrected_words),
         .uncorrectable_words     (uncorrectable_words)
     );
@@ -768,6 +772,26 @@ module iguana_sre (
     always_ff @(posedge clk_core) begin
         core_status <= {promotions, misses, uncorrectable_total, corrected_total, refills,
                         dirty_lines, save_words, restored_count, image_error, all_restored, phase};
+    end
+
+    // Each event reaches the handshake in the cycle in which core_status
+    // first shows its effect, so that the copy that carries an event also
+    // shows it. The walk raises done and rejected at the edge that changes
+    // the phase and the restored count, one edge ahead of core_status. The
+    // port raises ecc_error at the edge that loads the word counts; the
+    // UNCORRECT total follows one edge later and core_status one more.
+    always_ff @(posedge clk_core) begin
+        if (reset) begin
+            event_done             <= 1'b0;
+            event_rejected         <= 1'b0;
+            port_ecc_error_counted <= 1'b0;
+            event_ecc_error        <= 1'b0;
+        end else begin
+            event_done             <= walk_event_done;
+            event_rejected         <= walk_event_rejected;
+            port_ecc_error_counted <= port_ecc_error;
+            event_ecc_error        <= port_ecc_error_counted;
+        end
     end
 
 endmodule
