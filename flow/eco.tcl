@@ -40,6 +40,63 @@ proc session {script log} {
   return [expr {[clock seconds] - $start}]
 }
 
+# The rst_fabric_n bound (1,176 ps from the port to the clk_core
+# synchroniser) counts the port's AHB-Lite budget of 1,000 ps from the
+# mean clk_fabric arrival at the registers, so every picosecond of the
+# clk_fabric tree's insertion delay comes off the 176 ps left for the
+# port, its input buffer, the wire and the flip-flop's setup. The tree
+# builder's buffers are RVT. Before the first round every buffer of the
+# clk_fabric tree therefore takes its SLVT flavour, which cuts the
+# tree's delay by about a quarter: the flavours share footprint and pins, so no cell moves
+# and no wire changes, and every fabric register moves by about the same
+# time, so that the tree's skew and the port budgets, which count from
+# the mean arrival, stay as they were. The swap runs on a database of
+# its own, which is freed before the rounds start.
+proc fabric_tree_to_slvt {odb_file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set block [[$db getChip] getBlock]
+  set nets [list [$block findNet clk_fabric]]
+  set swapped {}
+  set kept {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)\S*_ASAP7_75t_(R|L|SL)$} $master_name]} continue
+      # The tree builder's dummy loads (clkload*) drive nothing and keep
+      # the flavour that balanced their branch.
+      set driven {}
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend driven [$out getNet]
+        }
+      }
+      if {[llength $driven] == 0} continue
+      lappend nets {*}$driven
+      set slvt_name [regsub {_(R|L)$} $master_name _SL]
+      if {$slvt_name eq $master_name} {
+        lappend kept [$inst getName]
+        continue
+      }
+      set slvt [$db findMaster $slvt_name]
+      if {$slvt eq "NULL" || ![$inst swapMaster $slvt]} {
+        error "eco: [$inst getName] could not take $slvt_name"
+      }
+      lappend swapped [$inst getName]
+    }
+  }
+  if {[llength $swapped] + [llength $kept] == 0} {
+    error "eco: no buffer found on the clk_fabric tree"
+  }
+  odb::write_db $db $odb_file
+  odb::dbDatabase_destroy $db
+  return [format "clk_fabric tree: %d buffers to SLVT, %d already SLVT" [llength $swapped] [llength $kept]]
+}
+
 # ECO_FIRST_ROUND, when above 0, continues the rounds on the 5_eco.odb
 # that the build folder holds, whose earlier rounds are already in the
 # rounds report; a run record says when a database was made so.
@@ -48,6 +105,7 @@ if {$first_round == 0} {
   file copy -force $pnr_dir/4_route.odb $pnr_dir/5_eco.odb
   set rounds_log [open $report_dir/5_eco_rounds.rpt w]
   puts $rounds_log "Routed ECO rounds of iguana_sre, written by flow/eco.tcl"
+  puts $rounds_log [fabric_tree_to_slvt $pnr_dir/5_eco.odb]
 } else {
   if {![file exists $pnr_dir/5_eco.odb]} {
     error "eco: ECO_FIRST_ROUND is $first_round but $pnr_dir/5_eco.odb is missing"

@@ -30,6 +30,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 foreach corner $corners {
   read_spef -corner $corner $pnr_dir/5_eco_round$round.spef
 }
+# The SDC's port budgets count from the mean clock arrival at the
+# registers, which it takes when it is read. setup.tcl read it before
+# the wires had parasitics, so it is read again now, as sign-off reads
+# it with the SPEF loaded.
+read_sdc $::env(FLOW_SDC)
 
 # Location, orientation and master of every cell
 proc cell_state {} {

@@ -20,6 +20,11 @@ write_spef $pnr_dir/5_eco_round$round.spef
 foreach corner $corners {
   read_spef -corner $corner $pnr_dir/5_eco_round$round.spef
 }
+# The SDC's port budgets count from the mean clock arrival at the
+# registers, which it takes when it is read. setup.tcl read it before
+# the wires had parasitics, so it is read again now, as sign-off reads
+# it with the SPEF loaded.
+read_sdc $::env(FLOW_SDC)
 
 set setup_wns  [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -29,8 +34,8 @@ set slew_count [sta::max_slew_violation_count]
 set cap_count  [sta::max_capacitance_violation_count]
 
 # Clean means nothing failing in the flow's own timing. The margins are
-# not required here, because the rst_fabric_n path has a fixed slack of
-# about 4 ps that no repair changes.
+# not required here, because a path that no repair changes, such as the
+# rst_fabric_n bound (eco.tcl), may sit inside them.
 set clean [expr {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0}]
 
 set status [open $report_dir/5_eco_round$round.status w]
