@@ -80,8 +80,7 @@
       "+test=reset_length",
       "+test=ecc",
       "+test=registers",
-      "+test=restore_again",
-      "+test=status_with_event"
+      "+test=restore_again"
     ]
   },
   "spec": "doc/plan.rst",

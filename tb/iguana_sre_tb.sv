@@ -1672,6 +1672,7 @@ module iguana_sre_tb;
     // reads that follow are checked. A random wait before each command
     // moves the event against the copy's request and acknowledge loop. The
     // rejected event changes no field of the copy, so it has no such check.
+    // It runs in test=registers, after the register checks.
 
     int event_checks;
     int event_misses;
@@ -1898,9 +1899,11 @@ module iguana_sre_tb;
             "fabric_reset":  test_fabric_reset();
             "reset_length":  test_reset_length();
             "ecc":           test_ecc();
-            "registers":     test_registers();
+            "registers": begin
+                test_registers();
+                test_status_with_event();
+            end
             "restore_again": test_restore_again();
-            "status_with_event": test_status_with_event();
             default:         fail({"unknown test ", test});
         endcase
 
