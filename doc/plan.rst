@@ -370,11 +370,21 @@ skew stays; a swap moves no cell and no wire. In run clean-1 it swapped
 18 leaves and took the latest port register of clk_core from 59.1 ps to
 41.2 ps after the mean at TT in sign-off.
 
+The same rule sets the ``rst_fabric_n`` bound: the port's 1,000 ps
+budget counts from the mean ``clk_fabric`` arrival, so the
+``clk_fabric`` tree's insertion delay comes off the 176 ps left for the
+port, its input buffer, the wire and the setup of the ``clk_core``
+synchroniser. Before its first round the routed ECO therefore swaps
+every buffer of the ``clk_fabric`` tree to SLVT (``flow/eco.tcl``),
+which moves all fabric registers alike and changes no wire.
+
 10.1 RTL freeze
 ---------------
 
-The RTL is frozen as it stands at commit 0b6c109, the last commit that
-changed a file under ``rtl/``; the freeze was declared at commit a8831f1.
+The RTL was frozen as it stood at commit 0b6c109; the freeze was
+declared at commit a8831f1. The changes since then mend faults found
+after the sign-off of run clean-1, each with a bench check that fails on
+the frozen RTL (``runs/clean_3.rst``, section 1).
 The reports of the first full pass (run
 route-1 in ``runs/``) called for no RTL change: placed timing that missed
 by 80.8 ps at place-4 was repaired by the clock-tree stage, and the misses

@@ -38,7 +38,11 @@ trial-2  756fc93  route   -27.2     -0.91     -25.6      0         0    --      
 trial-2  ba34be6  eco     +5.4      0         +6.0       --        0    --          path sizing took the rst_fabric_n bound to +5.7 ps; skew stage swapped nothing; sign-off: SIGNOFF FAIL, clock-pin slew at TT 73.7 ps on 2 registers; reverted (trial_2.rst)
 clean-2  3470664  placed  +15.3     0         -3.5       --        --   16,192      mended RTL placed at clean-1's slack (clean_2.rst)
 clean-2  3470664  cts     -12.4     -0.01     +4.8       --        --   17,080      rst_fabric_n bound as in clean-1
-clean-2  3470664  groute  -18.9     -0.57     +5.0       0         --   17,241      no overflow; 734 hold buffers
+clean-2  3470664  groute  -18.9     -0.57     +5.0       0         --   17,241      no overflow; 734 hold buffers; detailed route stopped (clean_2.rst)
+clean-3  c0fd581  placed  +13.3     0         -4.1       --        --   16,179      RTL with the event timing mend placed (clean_3.rst)
+clean-3  c0fd581  cts     -28.2     -0.19     +2.1       --        --   17,054      rst_fabric_n bound: clk_fabric tree at 155 ps
+clean-3  c0fd581  groute  -34.0     -0.03     0.0        0         --   17,078      no overflow; only the rst_fabric_n bound fails
+clean-3  c0fd581  route   -6.3      -0.01     -27.8      0         0    17,078      ECO stage of 5d219e5: clk_fabric tree in SLVT, bound +36.7 ps
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -79,7 +83,15 @@ database stays the signed-off one.
 clean-2 builds every stage from the committed files of commit 3470664,
 the RTL with the mends of the faults found after clean-1's sign-off,
 into an empty build folder (``make route NUM_THREADS=8``,
-``runs/clean_2.rst``). Its later stages are still to be run.
+``runs/clean_2.rst``). Its detailed route was stopped in the third
+iteration, and clean-3 took its place.
+
+clean-3 builds every stage of the RTL of commit f386a07, which adds the
+event timing mend to clean-2's, from the committed files into an empty
+build folder (``make handoff NUM_THREADS=8``, ``runs/clean_3.rst``),
+with the flow of c0fd581 and the ECO stage of 5d219e5. Its route row is
+the ECO stage's first timing of the routed database, after that stage's
+swap of the clk_fabric tree to SLVT.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

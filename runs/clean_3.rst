@@ -1,0 +1,127 @@
+.. ---------------------------------------------------------------
+.. clean_3.rst    Clean build of the mended RTL, with the event timing
+.. ---------------------------------------------------------------
+
+=========================================================
+Run clean-3: clean build of the RTL mended since clean-1
+=========================================================
+
+1. RTL and flow mended since clean-1
+====================================
+
+The RTL signed off in run clean-1 was frozen at commit 0b6c109. The
+faults below were found after that sign-off. Each mend came with a bench
+check that fails on the frozen RTL and passes after it.
+
+* A RESTORE started without a core reset took the expander's done left
+  from the previous image, so the image phase ended with the last TLB
+  beats unwritten, and they were written at the next RESTORE. A scrub
+  left beats of the rejected image in the expander and the ring, which
+  came out at the next RESTORE. Start now drops every beat and status of
+  the previous image (commit 8cc5961; runs test=restore_again and the
+  image order check of every run).
+* A side-band access was answered "restored" only from the third cycle
+  after the set's last refill write, and sets that completed together
+  were marked one a cycle. Completion is decoded a cycle earlier, with
+  two completion ports (commit f2282e4; test=promotion and test=random).
+* A miss looked up in the cycle in which RESTORE starts was not queued
+  (commit 92dcd9b; test=promotion).
+* ``ahb_hreadyout`` stayed low until the first ``clk_fabric`` edge of a
+  fabric reset. Its flip-flop resets asynchronously on ``rst_fabric_n``
+  (commit 300199f; test=fabric_reset). The kit has no scan flip-flop
+  with an asynchronous reset, so it is the one flip-flop off the scan
+  chains (commit 3470664).
+* The hand-off SDC was the flow's, in which ``scan_en`` is a timed data
+  input, and the timing views were written under it. ``make handoff``
+  writes the func and shift SDCs as signed off and the views under func,
+  each corner in a session of its own (commit 5ac0ebd).
+* IRQ_STATUS.done and ecc_error could be set with a STATUS copy taken
+  before the event's effect: the walk raises done at the edge that
+  changes the phase and core_status follows one edge later, and the
+  UNCORRECT total follows ecc_error by one edge and core_status by one
+  more. In about one command in sixteen, STATUS read straight after
+  IRQ_STATUS.done showed phase REFILL or restored 0. done and rejected
+  now pass one register and ecc_error two on their way to the handshake
+  (commit f386a07). The registers run reads IRQ_STATUS and STATUS or
+  UNCORRECT back to back after 120 RELEASEs, six SAVE and RESTORE pairs
+  and eight scrubs: 24 of 296 reads were wrong on the frozen RTL, and
+  none is now (commits 766d7b3 and c0fd581).
+
+Run clean-2 built the first five mends to global route; its detailed
+route was stopped (``runs/clean_2.rst``). Clean-3 adds the sixth, which
+changes the netlist, and so starts again from synthesis.
+
+2. Run
+======
+
+The build ran by ``make handoff NUM_THREADS=8`` into an empty build
+folder from 19:26 (UTC), on the RTL of commit f386a07. Its synthesis
+read a design.json that listed the event checks as a bench run of
+their own; commit c0fd581 moved them into the registers run. Synthesis
+does not read the bench's plusargs: synthesis of commit c0fd581 into a
+folder of its own gave a netlist of the same SHA-256 (3b8bba36...). The stages up to the detailed route are those of
+commit c0fd581; the ECO stage is that of commit 5d219e5, committed
+before the stage started.
+
+==================  ============  ====================================================
+Stage               Time          Note
+==================  ============  ====================================================
+synthesis           about 120 s   115,555 cells (clean-2: 116,367)
+floorplan           24 s
+place               1,723 s       global and detailed placement, repair, scan stitch
+cts                 859 s         trees, macro clock taps, repair on the built tree
+groute              590 s         global route, repair on routed parasitics, antennas
+route               6,680 s       detailed route M2 to M7, fillers
+==================  ============  ====================================================
+
+3. Results
+==========
+
+Each stage's own timing at SS (hold at FF), as in ``runs/runs.rst``.
+
+=======  ==================  ============  ==================
+Stage    Setup WNS / TNS     Hold WNS      Cells (standard)
+=======  ==================  ============  ==================
+place    +13.3 ps / 0        -4.1 ps       116,118
+cts      -28.2 ps / -193.0   +2.1 ps       125,505
+groute   -34.0 ps / -34.0    0.0 ps        125,814
+=======  ==================  ============  ==================
+
+Placement meets setup with ideal clocks; its hold miss is on ideal
+clocks, which the clock tree stage repairs. At global route one
+endpoint fails setup: the rst_fabric_n bound into
+``u_handshake.u_fabric_running_sync.stage[0]``, -34.0 ps
+(``runs/clean_3/groute_paths.rpt``). The port's 1,000 ps AHB-Lite
+budget counts from the mean ``clk_fabric`` arrival, which the tree put
+at 155.4 ps, so 20.7 ps were left for the port (6.4 ps), its input
+buffer (19.3 ps) and the wire (5.0 ps). Every other path meets setup.
+Global route had no overflow on M2 to M7 (33.55% usage over all
+layers, 1,309,104 um of global wire).
+
+On the global-route database with placement parasitics, swapping the
+25 buffers of the ``clk_fabric`` tree to SLVT took the bound from
+-28.2 ps to +16.5 ps, and moving the tree's root buffer next to the
+``clk_fabric`` port as well to +31.5 ps; a larger root buffer gained
+nothing. The ECO stage takes the swap (commit 5d219e5), which changes
+no wire.
+
+The detailed route ended with no violation after eight iterations
+(45,409 after the first, then 12,515, 10,480, 640, 30, 1, 1 and 0;
+clean-1: 55,169 and 11,187 after its first two), at a peak of 43.9 GB,
+with 1,087,660 um of wire and 1,505,345 vias.
+
+The ECO stage's first timing of the routed database (round 0, SPEF
+from the stage's own extraction, the SDC read again with it, after the
+swap of the ``clk_fabric`` tree) read setup -6.3 ps on one endpoint
+(the write data of ``u_line_buffer.u_ram_low``), hold -27.8 ps (TNS
+-172.0 ps) and 35 slew misses, and the rst_fabric_n bound at +36.7 ps
+(``runs/clean_3/eco_round0.rpt``).
+
+4. Bench, coverage and mutants
+==============================
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit
+c0fd581 passed all five checks (``runs/clean_3/signoff_ci.txt``): 12
+bench runs, lines 100% and branches 99.4%, mutants 30 of 30 and
+control mutants 19 of 20. The survivor is the ring's mutant 109, as
+before (README, open items).
