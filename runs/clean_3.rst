@@ -117,6 +117,16 @@ swap of the ``clk_fabric`` tree) read setup -6.3 ps on one endpoint
 -172.0 ps) and 35 slew misses, and the rst_fabric_n bound at +36.7 ps
 (``runs/clean_3/eco_round0.rpt``).
 
+The first round's repair (340 s) changed 2,574 cells, 72 of them by a
+flavour swap in place, and took the wires off 5,072 nets; the route
+session unrouted 29,417 more nets of the cells that abut them. Its
+first attempt ran its first two passes (49,575 and 5,332 violations) and
+stopped after 4,287 s at the start of the third with DRT-1231, a pin
+without an access point, on ``u_compactor.u_queue.g_entry[3].value[15]``
+(its scan input), a cell that the repair had not touched, as in
+clean-1. The stage's second attempt starts again from the repaired
+database with that cell and its row neighbours unrouted as well.
+
 4. Bench, coverage and mutants
 ==============================
 
