@@ -72,6 +72,8 @@ place               1,723 s       global and detailed placement, repair, scan st
 cts                 859 s         trees, macro clock taps, repair on the built tree
 groute              590 s         global route, repair on routed parasitics, antennas
 route               6,680 s       detailed route M2 to M7, fillers
+eco                 11,125 s      round 0 full repair, routed on the second attempt;
+                                  rounds 1 and 2 timing and Vt swaps
 ==================  ============  ====================================================
 
 3. Results
@@ -124,8 +126,32 @@ first attempt ran its first two passes (49,575 and 5,332 violations) and
 stopped after 4,287 s at the start of the third with DRT-1231, a pin
 without an access point, on ``u_compactor.u_queue.g_entry[3].value[15]``
 (its scan input), a cell that the repair had not touched, as in
-clean-1. The stage's second attempt starts again from the repaired
-database with that cell and its row neighbours unrouted as well.
+clean-1. The stage's second attempt started again from the repaired
+database with that cell and its row neighbours unrouted as well, and
+ended with no violation after nine passes in 5,444 s (clean-1: 5,452 s).
+
+Round 1 timed setup at +21.4 ps, hold at -8.3 ps (TNS -13.2 ps) and two
+slew misses; its repair, Vt swaps alone, found nothing to swap, and
+round 2 timed the same, so the stage ended after 11,125 s with hold and
+slew failing (``runs/clean_3/eco_rounds.rpt``):
+
+* hold at FF on three east receive capture registers from their input
+  ports, the worst ``east_rx_data[201]`` at -8.3 ps, then -4.9 and
+  -2.9 ps. The register's clock arrives 51 ps after the mean clk_core
+  arrival from which the port's minimum input delay of 0 counts
+  (320.6 ps against 269.5 ps), so the short input path misses hold.
+  That register is a port register later than the mean by more than the
+  skew stage's bound allows, and the skew stage, which swaps the leaf
+  clock buffers above such registers to a faster Vt, comes next;
+* slew at ``u_east_port.u_receive.capture_data[264]`` (349.9 ps against
+  the 320 ps limit) and ``[277]`` (320.02 ps).
+
+Round 0's repair (of setup -6.3 ps, hold -27.8 ps and 35 slew misses)
+left these after the reroute; the ECO stage's rounds after it repair by Vt swaps
+only (``flow/eco_settings.tcl``), which change neither. They are open:
+the next step is a further full round on this database
+(``ECO_FIRST_ROUND``) or a targeted repair of these five pins, judged
+after the skew stage's swaps.
 
 4. Bench, coverage and mutants
 ==============================

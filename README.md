@@ -21,13 +21,13 @@ hand-off stage changed after the sign-off of run clean-1 to mend seven
 faults (`runs/clean_3.rst`, section 1); each RTL mend came with a bench
 check that fails on the RTL that clean-1 signed off. Run clean-3 lays
 out the current RTL from an empty build folder with `make handoff
-NUM_THREADS=8`, and has reached the routed ECO stage: its detailed
-route ended with no violation, and at the ECO stage's first timing
-setup read -6.3 ps on one endpoint and hold -27.8 ps, with the
-rst_fabric_n bound at +36.7 ps after the stage's swap of the
-`clk_fabric` tree to SLVT. The ECO stage's rounds, the skew, final and
-hand-off stages and the full sign-off run of that database are still
-to be made. Run clean-1, whose
+NUM_THREADS=8`, and has passed the routed ECO stage: the detailed route
+ended with no violation, and after the ECO's repair round the flow's
+own timing reads setup +21.4 ps at SS, with the rst_fabric_n bound
++36.7 ps at the ECO's first timing after its swap of the `clk_fabric`
+tree to SLVT, but hold -8.3 ps at FF on three east input registers and
+two slew misses (open items). The skew, final and hand-off stages and
+the full sign-off run of that database are still to be made. Run clean-1, whose
 figures stood in this file up to commit 5a2c955, signed off the RTL of
 commit 0b6c109: its full sign-off run ended `SIGNOFF PASS` (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to
@@ -85,10 +85,15 @@ Closed on the current design:
 * Synthesis with the approved list, placement with scan (setup met at SS
   with ideal clocks, +13.3 ps, run clean-3), and CI: sign-off's lock,
   design, bench, coverage and mutants checks pass on commit c0fd581, and
-  XPROP PASS; the last trial of all of `.ci/run` was of commit 49a96cf
-  (below), before the event timing mend.
-* Clock trees, global route (no overflow) and detailed route (0 router
-  violations) of run clean-3 (`runs/clean_3.rst`).
+  XPROP PASS, and CI's steps after placement pass on the placement of
+  run clean-3 (cell report; early sign-off of the placed database;
+  floorplan check 62 of 62; scan shift 8 of 8 chains;
+  `runs/clean_3/ci_steps.txt`). The last trial of all of `.ci/run` was
+  of commit 49a96cf (below), before the event timing mend.
+* Clock trees, global route (no overflow), detailed route (0 router
+  violations) and the routed ECO's repair round, rerouted with no
+  violation, of run clean-3 (`runs/clean_3.rst`); setup met in the
+  flow's timing (+21.4 ps at SS).
 
 Closed on clean-1, the RTL of commit 0b6c109, and not yet repeated on
 the current design:
@@ -109,10 +114,15 @@ the current design:
 
 Open:
 
-* The layout of the current design: run clean-3 has reached the
-  routed ECO stage's first round; the rest of that stage, the skew,
-  final and hand-off stages and the full sign-off run of its final
-  database are to be made (`make signoff`). Gate-level runs,
+* The layout of the current design: run clean-3's routed ECO stage
+  ended with hold -8.3, -4.9 and -2.9 ps at FF on three east receive
+  capture registers, whose clock arrives 51 ps after the mean from
+  which their ports' budgets count, and slew 349.9 and 320.02 ps
+  against 320 ps on two of their inputs; its Vt-swap rounds change
+  neither. The skew stage's swaps above late port registers come next,
+  then a further full ECO round or a repair of those pins if they
+  remain; the final and hand-off stages and the full sign-off run of
+  the final database are to be made (`make signoff`). Gate-level runs,
   equivalence and crossings (the new asynchronous reset of the
   `ahb_hreadyout` flip-flop among them) have not run on the current
   RTL. Until that sign-off passes, the
