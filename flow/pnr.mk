@@ -160,7 +160,7 @@ HANDOFF_STAMP    := $(STAMP_DIR)/8_handoff.sha256
 HANDOFF_OUTPUT   := $(PNR_DIR)/handoff/iguana_sre.gds
 HANDOFF_COMMAND   = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/handoff && \
   for session in func:slow func:fast shift:slow; do \
-    mode=$${session%:*} corner=$${session#*:}; \
+    mode=$${session%:*} corner=$${session\#*:}; \
     FLOW_SDC=constraints/iguana_sre_$$mode.sdc HANDOFF_MODE=$$mode TIMING_CORNER=$$corner \
       $(OPENROAD) -no_init -exit flow/handoff.tcl > $(PNR_DIR)/logs/8_handoff_$${mode}_$$corner.log 2>&1 \
       || { tail -n 40 $(PNR_DIR)/logs/8_handoff_$${mode}_$$corner.log; exit 1; }; \
