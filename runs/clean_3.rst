@@ -74,6 +74,10 @@ groute              590 s         global route, repair on routed parasitics, ant
 route               6,680 s       detailed route M2 to M7, fillers
 eco                 11,125 s      round 0 full repair, routed on the second attempt;
                                   rounds 1 and 2 timing and Vt swaps
+skew                375 s         Vt swaps of 37 clock buffers above late port registers
+final               510 s         final database, netlist, SPEF, report
+gds                 about 60 s    GDS
+handoff             about 240 s   LEF, timing views (func, SS and FF), func and shift SDCs
 ==================  ============  ====================================================
 
 3. Results
@@ -153,6 +157,25 @@ the next step is a further full round on this database
 (``ECO_FIRST_ROUND``) or a targeted repair of these five pins, judged
 after the skew stage's swaps.
 
+The skew stage swapped 37 clock buffers (36 leaves of clk_core and one
+level above them) to LVT or SLVT, which took the latest clk_core port
+register from +87.0 ps to +53.7 ps after the mean at FF, within the
+58.8 ps bound but 52 registers inside the stage's 8 ps margin
+(``runs/clean_3/final.rpt``). The final database's own timing reads
+setup +8.1 ps at SS, the rst_fabric_n bound +37.0 ps, hold -1.6 ps at
+FF on ``east_rx_data[201]`` (its register's leaf was not among the
+swaps) and the same two slew misses. The picture of the routed
+database is ``runs/clean_3/iguana_sre_routed.png`` (placed:
+``iguana_sre_placed.png``).
+
+The hand-off stage failed at first: the ``#`` of a shell parameter
+expansion in its make recipe began a make comment, which the line's
+backslash carried over the rest of the recipe. Commit 5e32c79 escapes it,
+and ``make handoff`` then wrote the abstract LEF, the
+timing views at SS and FF, each in a session of its own under the
+func SDC, and the func SDC (``scan_en`` held at 0) and the shift SDC
+(held at 1).
+
 4. Bench, coverage and mutants
 ==============================
 
@@ -161,3 +184,13 @@ c0fd581 passed all five checks (``runs/clean_3/signoff_ci.txt``): 12
 bench runs, lines 100% and branches 99.4%, mutants 30 of 30 and
 control mutants 19 of 20. The survivor is the ring's mutant 109, as
 before (README, open items).
+
+5. Not run
+==========
+
+The full sign-off run of the final database (``make signoff``) has not
+been made. With hold at -1.6 ps and two slew misses in the flow's own
+timing, slack and electrical would fail; a repair of those five pins
+on the routed database comes first. Gate-level runs, equivalence,
+crossings, DRC, LVS, IR drop and power have not run on the current
+RTL.

@@ -44,6 +44,7 @@ clean-3  c0fd581  cts     -28.2     -0.19     +2.1       --        --   17,054  
 clean-3  c0fd581  groute  -34.0     -0.03     0.0        0         --   17,078      no overflow; only the rst_fabric_n bound fails
 clean-3  c0fd581  route   -6.3      -0.01     -27.8      0         0    17,078      ECO stage of 5d219e5: clk_fabric tree in SLVT, bound +36.7 ps
 clean-3  c0fd581  eco     +21.4     0         -8.3       --        0    17,261      hold on 3 east inputs (late port registers), 2 slew misses left (clean_3.rst)
+clean-3  c0fd581  skew    +8.1      0         -1.6       --        0    17,261      37 clock buffers swapped; final report: hold -1.6 ps, 2 slew misses; sign-off not run
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)

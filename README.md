@@ -21,13 +21,13 @@ hand-off stage changed after the sign-off of run clean-1 to mend seven
 faults (`runs/clean_3.rst`, section 1); each RTL mend came with a bench
 check that fails on the RTL that clean-1 signed off. Run clean-3 lays
 out the current RTL from an empty build folder with `make handoff
-NUM_THREADS=8`, and has passed the routed ECO stage: the detailed route
-ended with no violation, and after the ECO's repair round the flow's
-own timing reads setup +21.4 ps at SS, with the rst_fabric_n bound
-+36.7 ps at the ECO's first timing after its swap of the `clk_fabric`
-tree to SLVT, but hold -8.3 ps at FF on three east input registers and
-two slew misses (open items). The skew, final and hand-off stages and
-the full sign-off run of that database are still to be made. Run clean-1, whose
+NUM_THREADS=8`, and has built every stage to GDS and the hand-off
+views. Its detailed route ended with no violation; the final
+database's own timing reads setup +8.1 ps at SS and the rst_fabric_n
+bound +37.0 ps (after the ECO stage's swap of the `clk_fabric` tree to
+SLVT), but hold -1.6 ps at FF on one east input register and two slew
+misses (open items). The full sign-off run of that database has not
+been made. Run clean-1, whose
 figures stood in this file up to commit 5a2c955, signed off the RTL of
 commit 0b6c109: its full sign-off run ended `SIGNOFF PASS` (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to
@@ -91,15 +91,19 @@ Closed on the current design:
   `runs/clean_3/ci_steps.txt`). The last trial of all of `.ci/run` was
   of commit 49a96cf (below), before the event timing mend.
 * Clock trees, global route (no overflow), detailed route (0 router
-  violations) and the routed ECO's repair round, rerouted with no
-  violation, of run clean-3 (`runs/clean_3.rst`); setup met in the
-  flow's timing (+21.4 ps at SS).
+  violations), the routed ECO's repair round (rerouted with no
+  violation), the skew stage (37 clock buffers swapped), the final
+  database, GDS and hand-off views of run clean-3 (`runs/clean_3.rst`);
+  setup met in the flow's timing (+8.1 ps at SS).
+* The hand-off stage's func and shift SDCs and its timing views at SS
+  and FF, each in a session of its own under the func SDC, written from
+  run clean-3's final database.
 
 Closed on clean-1, the RTL of commit 0b6c109, and not yet repeated on
 the current design:
 
-* The routed ECO round, the skew stage's Vt swaps of 18 leaf clock
-  buffers, the final database, SPEF and GDS, and the hand-off views.
+* A final database that meets setup, hold and slew: clean-1's routed
+  ECO round and the skew stage's Vt swaps of 18 leaf clock buffers.
 * The full sign-off run (`runs/clean_1.rst`, section 7): `SIGNOFF PASS`,
   29 checks passed, among them slack, clocks, electrical, routing, drc,
   lvs, ir, power, gatesim, structure, equiv, crossings, bench, coverage,
@@ -114,24 +118,21 @@ the current design:
 
 Open:
 
-* The layout of the current design: run clean-3's routed ECO stage
-  ended with hold -8.3, -4.9 and -2.9 ps at FF on three east receive
-  capture registers, whose clock arrives 51 ps after the mean from
-  which their ports' budgets count, and slew 349.9 and 320.02 ps
-  against 320 ps on two of their inputs; its Vt-swap rounds change
-  neither. The skew stage's swaps above late port registers come next,
-  then a further full ECO round or a repair of those pins if they
-  remain; the final and hand-off stages and the full sign-off run of
-  the final database are to be made (`make signoff`). Gate-level runs,
+* The layout of the current design: run clean-3's final database
+  misses hold by 1.6 ps at FF on `east_rx_data[201]` into its east
+  receive capture register, whose clock arrives about 44 ps after the
+  mean from which the port's budget counts, and slew by 29.9 ps and
+  0.02 ps against 320 ps at `u_east_port.u_receive.capture_data[264]`
+  and `[277]`. The ECO stage's repair round left them (hold -8.3 ps on
+  three such registers before the skew stage's swaps) and its Vt-swap
+  rounds cannot mend them. A repair of those pins on the routed
+  database and the full sign-off run (`make signoff`) are to be made. Gate-level runs,
   equivalence and crossings (the new asynchronous reset of the
   `ahb_hreadyout` flip-flop among them) have not run on the current
   RTL. Until that sign-off passes, the
   design is not signed off.
-* The hand-off stage now writes the func and shift SDCs and the timing
-  views under func. Its three sessions were run once on a stand-in: the
-  placed database of the current design, with a SPEF of one net, where
-  the func SDC held `scan_en` at 0 and the shift SDC at 1 with both
-  clocks at 10 ns. It has not run on a routed database since the change.
+* The hand-off views of run clean-3 come from a database that is not
+  signed off (above).
 * One mutant of the ring survives (control 19 of 20, within the bar of
   14): `to_fifo` stuck at 1 in the input select of FIFO entry 2
   (`rtl/sre_ring.sv`, `take_input`). By reasoning it changes no output:
@@ -172,8 +173,9 @@ Open:
   47 partly over one and 68 clear of the macros, most of those in the
   cell-free corners (`runs/clean_1.rst`, section 9).
 * One uninterrupted `make signoff` from a fresh checkout has not been
-  made (about seven hours at 8 threads: route 1 h 50 min, the ECO stage
-  up to 3 h, sign-off 1 h 25 min).
+  made (about eight hours at 8 threads: in clean-3 the detailed route
+  took 1 h 51 min and the ECO stage 3 h 5 min, and clean-1's sign-off
+  run 1 h 25 min).
 * Each routed ECO round that adds cells reroutes about a quarter of the
   block (the router's rule for abutting cells) and takes over an hour.
   Its route was stopped by DRT-1231 on an untouched pin in clean-1 and
