@@ -10,8 +10,8 @@ Run clean-3: clean build of the RTL mended since clean-1
 ====================================
 
 The RTL signed off in run clean-1 was frozen at commit 0b6c109. The
-faults below were found after that sign-off. Each mend came with a bench
-check that fails on the frozen RTL and passes after it.
+faults below were found after that sign-off. Each RTL mend came with a
+bench check that fails on the RTL before it and passes after it.
 
 * A RESTORE started without a core reset took the expander's done left
   from the previous image, so the image phase ended with the last TLB

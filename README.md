@@ -19,7 +19,7 @@ and a small Tcl flow library driven by make.
 The design is **not signed off** at this commit. The RTL and the
 hand-off stage changed after the sign-off of run clean-1 to mend seven
 faults (`runs/clean_3.rst`, section 1); each RTL mend came with a bench
-check that fails on the RTL that clean-1 signed off. Run clean-3 lays
+check that fails on the RTL before it. Run clean-3 lays
 out the current RTL from an empty build folder with `make handoff
 NUM_THREADS=8`, and has built every stage to GDS and the hand-off
 views. Its detailed route ended with no violation; the final
