@@ -384,7 +384,7 @@ which moves all fabric registers alike and changes no wire.
 The RTL was frozen as it stood at commit 0b6c109; the freeze was
 declared at commit a8831f1. The changes since then mend faults found
 after the sign-off of run clean-1, each with a bench check that fails on
-the frozen RTL (``runs/clean_3.rst``, section 1).
+the RTL before it (``runs/clean_3.rst``, section 1).
 The reports of the first full pass (run
 route-1 in ``runs/``) called for no RTL change: placed timing that missed
 by 80.8 ps at place-4 was repaired by the clock-tree stage, and the misses

@@ -44,8 +44,9 @@ bench check that fails on the RTL before it and passes after it.
   now pass one register and ecc_error two on their way to the handshake
   (commit f386a07). The registers run reads IRQ_STATUS and STATUS or
   UNCORRECT back to back after 120 RELEASEs, six SAVE and RESTORE pairs
-  and eight scrubs: 24 of 296 reads were wrong on the frozen RTL, and
-  none is now (commits 766d7b3 and c0fd581).
+  and eight scrubs: 24 of 296 reads were wrong on the RTL of commit
+  14204d7, the one before the mend, and none is now (commits 766d7b3
+  and c0fd581).
 
 Run clean-2 built the first five mends to global route; its detailed
 route was stopped (``runs/clean_2.rst``). Clean-3 adds the sixth, which
