@@ -91,12 +91,20 @@ SKEW_STAMP         := $(STAMP_DIR)/5_skew.sha256
 SKEW_OUTPUT        := $(PNR_DIR)/5_skew.odb
 SKEW_COMMAND        = $(call openroad_command,skew_time,5_skew_time) && $(call openroad_command,skew,5_skew)
 
-FINAL_INPUTS       := $(SKEW_STAMP) flow/final.tcl
+# Hold buffers and repeaters for the last misses, on the routed
+# database (flow/fix.tcl, header).
+FIX_INPUTS         := $(SKEW_STAMP) $(FLOW_SDC_FILES) flow/fix.tcl flow/fix_settings.tcl flow/fix_edit.tcl \
+                      flow/fix_route.tcl flow/wire_check.tcl
+FIX_STAMP          := $(STAMP_DIR)/5_fix.sha256
+FIX_OUTPUT         := $(PNR_DIR)/5_fix.odb
+FIX_COMMAND         = $(call openroad_command,fix,5_fix)
+
+FINAL_INPUTS       := $(FIX_STAMP) flow/final.tcl
 FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
 FINAL_OUTPUT       := $(PNR_DIR)/final.odb
 FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-.PHONY: floorplan place cts groute route eco skew final gds handoff check-floorplan scan-sim layout-picture congestion-map
+.PHONY: floorplan place cts groute route eco skew fix final gds handoff check-floorplan scan-sim layout-picture congestion-map
 
 floorplan: synth cells
 	$(call run_stage,FLOORPLAN,floorplan)
@@ -112,7 +120,9 @@ eco: route
 	$(call run_stage,ECO,eco)
 skew: eco
 	$(call run_stage,SKEW,skew)
-final: skew
+fix: skew
+	$(call run_stage,FIX,fix)
+final: fix
 	$(call run_stage,FINAL,final)
 
 # Prints the input hash of a stage, for example make stage-hash-CTS
