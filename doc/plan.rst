@@ -387,7 +387,13 @@ slew limit. It legalises only the new cells, routes only the changed
 nets and the nets of the cells that abut them, and lists every edit in
 its report. Its timing reads the SDC again with the parasitics loaded,
 as sign-off does, so that the port budgets count from the extracted
-mean arrival.
+mean arrival. The router takes the wires off the nets of the cells that
+abut a changed cell as well, and such a net can come back longer or on
+lower layers. The trim stage (``flow/trim.tcl``) then extracts the
+result and meets what is left by Vt swaps alone: the driver of a net
+over the slew margin takes a faster flavour, the driver of a pin under
+the hold margin a slower one where setup keeps 30 ps of room, and a
+swap stands only if no worst slack or slew count gets worse.
 
 10.1 RTL freeze
 ---------------

@@ -99,12 +99,18 @@ FIX_STAMP          := $(STAMP_DIR)/5_fix.sha256
 FIX_OUTPUT         := $(PNR_DIR)/5_fix.odb
 FIX_COMMAND         = $(call openroad_command,fix,5_fix)
 
-FINAL_INPUTS       := $(FIX_STAMP) flow/final.tcl
+# Vt swaps for what the fix stage's reroute leaves (flow/trim.tcl, header)
+TRIM_INPUTS        := $(FIX_STAMP) $(FLOW_SDC_FILES) flow/trim.tcl
+TRIM_STAMP         := $(STAMP_DIR)/5_trim.sha256
+TRIM_OUTPUT        := $(PNR_DIR)/5_trim.odb
+TRIM_COMMAND        = $(call openroad_command,trim,5_trim)
+
+FINAL_INPUTS       := $(TRIM_STAMP) flow/final.tcl
 FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
 FINAL_OUTPUT       := $(PNR_DIR)/final.odb
 FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-.PHONY: floorplan place cts groute route eco skew fix final gds handoff check-floorplan scan-sim layout-picture congestion-map
+.PHONY: floorplan place cts groute route eco skew fix trim final gds handoff check-floorplan scan-sim layout-picture congestion-map
 
 floorplan: synth cells
 	$(call run_stage,FLOORPLAN,floorplan)
@@ -122,7 +128,9 @@ skew: eco
 	$(call run_stage,SKEW,skew)
 fix: skew
 	$(call run_stage,FIX,fix)
-final: fix
+trim: fix
+	$(call run_stage,TRIM,trim)
+final: trim
 	$(call run_stage,FINAL,final)
 
 # Prints the input hash of a stage, for example make stage-hash-CTS
