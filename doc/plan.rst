@@ -379,11 +379,13 @@ every buffer of the ``clk_fabric`` tree to SLVT (``flow/eco.tcl``),
 which moves all fabric registers alike and changes no wire.
 
 The fix stage (``flow/fix.tcl``) follows the skew stage and meets the
-misses that are left by named edits on the routed database: a hold
-buffer (HB2xp67, RVT) in front of each endpoint whose hold slack at SS
-or FF is under 5 ps, where setup at SS has 60 ps of room for it, and a
-repeater halfway along each net with a load pin over 92% of the 320 ps
-slew limit. It legalises only the new cells, routes only the changed
+misses that are left by named edits on the routed database: hold
+buffers (BUFx2, RVT, one for each 8 ps short, at most three) in front
+of each endpoint whose hold slack at SS or FF is under 5 ps, where setup
+at SS has 45 ps of room for each, and a repeater (BUFx4f, LVT) halfway
+along each net with a load pin over 92% of the 320 ps slew limit. Both
+cells must be on the approved list, which the kit's hold buffers
+(HBnxp67, a fractional drive) are not. It legalises only the new cells, routes only the changed
 nets and the nets of the cells that abut them, and lists every edit in
 its report. Its timing reads the SDC again with the parasitics loaded,
 as sign-off does, so that the port budgets count from the extracted

@@ -40,10 +40,18 @@ foreach corner $corners {
 # the parasitics loaded (eco_time.tcl).
 read_sdc $::env(FLOW_SDC)
 
+# Every cell that the stage adds must be on the approved list, which
+# setup.tcl read as the list of cells not to use.
+foreach master [list $fix_hold_buffer $fix_repeater] {
+  if {$master in $dont_use} {
+    error "fix_edit: $master is not on the approved list ($::env(DONT_USE_FILE))"
+  }
+}
+
 set report [open $report_dir/5_fix.rpt w]
 puts $report "Fix stage of iguana_sre, written by flow/fix_edit.tcl"
-puts $report [format "margins: hold %.1f ps at %s; slew %.0f%% of the limit; setup room for a hold buffer %.1f ps" \
-                $fix_hold_margin [join $fix_hold_corners " and "] $fix_slew_margin $fix_setup_room]
+puts $report [format "margins: hold %.1f ps at %s, a %s for each %.1f ps short, at most %d; slew %.0f%% of the limit; setup room %.1f ps a buffer" \
+                $fix_hold_margin [join $fix_hold_corners " and "] $fix_hold_buffer $fix_hold_step $fix_hold_most $fix_slew_margin $fix_setup_room]
 
 proc worst {corner side} {
   return [expr {[sta::worst_slack_scene [sta::find_scene $corner] $side] * 1e12}]
@@ -115,17 +123,23 @@ foreach corner $fix_hold_corners {
 set hold_count 0
 set hold_skipped {}
 dict for {pin slack} $hold_pins {
+  set count [expr {min($fix_hold_most, int(ceil(($fix_hold_margin - $slack) / $fix_hold_step)))}]
   set room [setup_slack $pin]
-  if {$room < $fix_setup_room} {
+  if {$room < $count * $fix_setup_room} {
     lappend hold_skipped [format "%s (hold %.1f ps, setup %.1f ps)" $pin $slack $room]
     continue
   }
   touch $pin
-  set name fix_hold_$hold_count
-  insert_buffer -buffer_cell $fix_hold_buffer -load_pins [get_pins $pin] -location [pin_xy $pin] \
-    -buffer_name $name -net_name ${name}_net
-  puts $report [format "hold: %s at %.1f ps, setup %.1f ps: %s* (%s)" $pin $slack $room $name $fix_hold_buffer]
-  incr hold_count
+  # Each buffer goes between the pin and the buffer before it.
+  set names {}
+  for {set i 0} {$i < $count} {incr i} {
+    set name fix_hold_$hold_count
+    insert_buffer -buffer_cell $fix_hold_buffer -load_pins [get_pins $pin] -location [pin_xy $pin] \
+      -buffer_name $name -net_name ${name}_net
+    lappend names $name*
+    incr hold_count
+  }
+  puts $report [format "hold: %s at %.1f ps, setup %.1f ps: %s (%s)" $pin $slack $room [join $names ", "] $fix_hold_buffer]
 }
 foreach line $hold_skipped {
   puts $report "hold: no room for a buffer at $line"

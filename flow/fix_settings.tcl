@@ -10,11 +10,15 @@
 # it (runs/eco_2.rst, section 5).
 set fix_hold_margin         5.0
 set fix_hold_corners        {slow fast}
-# Setup slack at SS that an endpoint must have for a hold buffer. The
-# kit's hold buffer HB2xp67 (RVT) adds about 20 to 30 ps at FF and 38 to
-# 53 ps at SS into a flip-flop pin.
-set fix_setup_room          60.0
-set fix_hold_buffer         HB2xp67_ASAP7_75t_R
+# Hold buffers come from the approved list: BUFx2 (RVT) adds about 17
+# to 20 ps at FF and 30 to 35 ps at SS into a flip-flop pin, less the
+# few ps of hold time that its sharper edge costs. An endpoint gets one
+# buffer for each fix_hold_step of slack that it lacks, at most
+# fix_hold_most, and needs fix_setup_room of setup slack at SS for each.
+set fix_hold_buffer         BUFx2_ASAP7_75t_R
+set fix_hold_step           8.0
+set fix_hold_most           3
+set fix_setup_room          45.0
 # Slew: the kit's input limit (the Liberty max_transition, in ps), and
 # the percent of it kept free. Sign-off extracts the wires with its own
 # rules, so a pin just under the limit here can be over it there.

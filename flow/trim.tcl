@@ -113,6 +113,8 @@ proc flavour {inst_name step} {
   set order {R L SL}
   set at [expr {[lsearch -exact $order $vt] + $step}]
   if {$at < 0 || $at >= [llength $order]} { return "" }
+  # Only flavours on the approved list (setup.tcl reads the others)
+  if {$stem[lindex $order $at] in $::dont_use} { return "" }
   return $stem[lindex $order $at]
 }
 
