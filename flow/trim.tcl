@@ -114,8 +114,9 @@ proc flavour {inst_name step} {
   set at [expr {[lsearch -exact $order $vt] + $step}]
   if {$at < 0 || $at >= [llength $order]} { return "" }
   # Only flavours on the approved list (setup.tcl reads the others)
-  if {$stem[lindex $order $at] in $::dont_use} { return "" }
-  return $stem[lindex $order $at]
+  set name $stem[lindex $order $at]
+  if {$name in $::dont_use} { return "" }
+  return $name
 }
 
 # Worst hold slack of an endpoint pin over the corners, in ps
