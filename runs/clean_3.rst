@@ -76,7 +76,12 @@ route               6,680 s       detailed route M2 to M7, fillers
 eco                 11,125 s      round 0 full repair, routed on the second attempt;
                                   rounds 1 and 2 timing and Vt swaps
 skew                375 s         Vt swaps of 37 clock buffers above late port registers
-final               510 s         final database, netlist, SPEF, report
+fix                 3,841 s       13 hold buffers, 6 repeaters, 38 nets and 209
+                                  neighbour nets routed (commit c97dcc0)
+trim                311 s         Vt swaps of 3 cells (commit d8bbee1)
+fix, second pass    3,499 s       16 BUFx2 hold buffers, 6 repeaters (commit fa34020)
+trim, second pass   258 s         Vt swaps of 3 cells (commit 661ccaa)
+final               488 s         final database, netlist, SPEF, report
 gds                 about 60 s    GDS
 handoff             about 240 s   LEF, timing views (func, SS and FF), func and shift SDCs
 ==================  ============  ====================================================
@@ -153,21 +158,103 @@ slew failing (``runs/clean_3/eco_rounds.rpt``):
 
 Round 0's repair (of setup -6.3 ps, hold -27.8 ps and 35 slew misses)
 left these after the reroute; the ECO stage's rounds after it repair by Vt swaps
-only (``flow/eco_settings.tcl``), which change neither. They are open:
-the next step is a further full round on this database
-(``ECO_FIRST_ROUND``) or a targeted repair of these five pins, judged
-after the skew stage's swaps.
+only (``flow/eco_settings.tcl``), which change neither.
 
 The skew stage swapped 37 clock buffers (36 leaves of clk_core and one
 level above them) to LVT or SLVT, which took the latest clk_core port
 register from +87.0 ps to +53.7 ps after the mean at FF, within the
-58.8 ps bound but 52 registers inside the stage's 8 ps margin
-(``runs/clean_3/final.rpt``). The final database's own timing reads
-setup +8.1 ps at SS, the rst_fabric_n bound +37.0 ps, hold -1.6 ps at
-FF on ``east_rx_data[201]`` (its register's leaf was not among the
-swaps) and the same two slew misses. The picture of the routed
-database is ``runs/clean_3/iguana_sre_routed.png`` (placed:
-``iguana_sre_placed.png``).
+58.8 ps bound but 52 registers inside the stage's 8 ps margin. The
+final stage's timing of that database read setup +8.1 ps at SS, the
+rst_fabric_n bound +37.0 ps, hold -1.6 ps at FF on
+``east_rx_data[201]`` (its register's leaf was not among the swaps)
+and the same two slew misses.
+
+3.1 Fix and trim stages, first pass (not kept)
+---------------------------------------------
+
+The fix stage (commit c97dcc0) reads the skew database with the skew
+stage's extraction and the SDC read again after it, as sign-off reads
+it; so timed, hold was -7.9 ps at FF and -7.3 ps at SS on
+``capture_data[201]``, with 13 endpoints under its 5 ps margin: seven
+east receive capture registers fed straight from their ports and six
+scan inputs of the west read queue, the west request skid and a west
+write-data register, each with 320 ps or more of setup room. Each got
+an HB2xp67 (RVT) hold buffer beside its pin. Six nets with a load over
+294.4 ps of slew (92% of the limit) got a BUFx4f (LVT) repeater halfway
+between driver and loads; three of them moved 12 to 36 um in
+legalisation off macro edges. The route session unrouted the 38
+changed nets and 209 nets of the cells that abut their cells, and
+ended with no violation after four passes (1,120, 146, 126 and 0) in
+3,615 s, at a peak of 43.8 GB (``runs/clean_3/fix_hb.rpt``).
+
+The final stage's timing of that database read setup +8.2 ps at SS
+and hold +5.5 ps at FF, and one new slew miss: 326.2 ps at
+``capture_data[244]``, a register beside the new hold buffers whose
+144 um input net was rerouted as a neighbour net and came back on lower
+layers. With the SDC read again, hold at SS was -1.7 ps at
+``capture_data[280]``, whose port drives its register through one RVT
+buffer. The trim stage (commit d8bbee1) extracted it and swapped Vt
+alone: the input buffers of ``capture_data[244]`` and ``[228]`` to
+SLVT (326.2 ps to 303.8 ps, and 295.0 ps to under the margin) and the
+register ``capture_data[280]`` to RVT, whose hold time raised its
+slack at SS from -1.7 ps to +10.0 ps (``runs/clean_3/trim_hb.rpt``;
+final report ``runs/clean_3/final_hb.rpt``: setup +8.2 ps, hold
++5.5 ps, no slew or capacitance violator). A first trim session,
+before the register and leaf fallback was added, swapped the two input
+buffers only; a second ``make handoff`` was started while the first was
+still in its final stage, and both wrote the final database within a
+minute of each other, so the final, GDS and hand-off stamps were
+removed and those stages run again alone.
+
+``make signoff`` on that database (commit d8bbee1) passed the
+four-state run, the floorplan check (62 of 62) and the shift of the
+routed netlist (8 of 8 chains), and 20 checks of the sign-off run
+(among them slack 48 of 48, electrical 13 of 13, lvs, drc 92 of 456
+windows, gatesim 24 of 24, equiv, crossings, bench and mutants;
+``runs/clean_3/signoff_hb.txt``). The cell report on the routed
+netlist failed: the 13 HB2xp67 hold buffers are off the approved list,
+whose rule bars fractional drives, and insert_buffer does not read the
+dont-use list. The sign-off run was stopped after 33 minutes, before
+clocks, routing, ir, faults and goals had reported. Its timing reports
+(``timing/MODE/CORNER``, worst of every path group) read setup +21.4 ps
+at SS (``u_expander.mode[1]`` to the clock gate enable of ring FIFO
+entry 2) and the rst_fabric_n bound +36.5 ps at SS; hold +0.6 ps at SS
+on ``capture_data[227]`` from its port, +4.5 ps at FF and +6.7 ps at TT
+on ``capture_data[264]``, alike in func and shift. The flow's timing
+of the same database with the SDC read after the SPEF had read
+``capture_data[227]`` at +6.5 ps at SS, 5.9 ps above sign-off. Commit fa34020
+makes the fix stage stop on a cell off the approved list (seen to stop
+with a dont-use list that names BUFx2 (RVT)) and use BUFx2 (RVT) hold
+buffers, one for each 8 ps of slack lacking, at most three.
+
+3.2 Fix and trim stages, second pass
+------------------------------------
+
+The second pass ran the fix stage of commit fa34020 and the trim stage
+of commit 661ccaa on the same skew database (``make handoff
+NUM_THREADS=8``; the first trim session of this pass stopped on a Tcl
+error that commit 661ccaa mends). The same 13 endpoints fell under the
+hold margin; three east receive capture registers, 7.9, 4.6 and 3.8 ps
+short of the 5 ps margin, got two BUFx2 (RVT) hold buffers each, the
+ten others one, 16 in all, and the same six nets got repeaters. The edit
+session took 233 s; the route session unrouted the 41 changed nets and
+209 neighbour nets and ended with no violation after four passes
+(1,095, then 127 after the third, then 0) in 3,265 s
+(``runs/clean_3/fix.rpt``). The trim stage (258 s) found what the first
+pass had found and made the same three swaps: hold at SS on
+``capture_data[280]`` from -1.7 ps to +10.0 ps by its register's RVT
+flavour, and the input buffers of ``capture_data[244]`` and ``[228]``
+to SLVT (326.2 ps to 303.8 ps, and 295.1 ps to under the margin); its
+timing after the swaps read setup +21.4 ps at SS and hold +7.1 ps at SS
+and +5.2 ps at FF (``runs/clean_3/trim.rpt``).
+
+The final stage's own timing (488 s; SDC read once, before the SPEF)
+reads setup +8.2 ps at SS and hold +5.6 ps at FF, with no slew,
+capacitance or fanout violator, 128,326 standard cells and
+17,262.4 um2 of standard-cell area (``runs/clean_3/final.rpt``). Its
+static drop estimate at SS with default activity is 16.3 mV on VDD and
+15.3 mV on VSS of 630 mV. GDS and the hand-off views followed
+(08:27 UTC).
 
 The hand-off stage failed at first: the ``#`` of a shell parameter
 expansion in its make recipe began a make comment, which the line's
@@ -186,12 +273,12 @@ bench runs, lines 100% and branches 99.4%, mutants 30 of 30 and
 control mutants 19 of 20. The survivor is the ring's mutant 109, as
 before (README, open items).
 
-5. Not run
-==========
+5. Sign-off
+===========
 
-The full sign-off run of the final database (``make signoff``) has not
-been made. With hold at -1.6 ps and two slew misses in the flow's own
-timing, slack and electrical would fail; a repair of those five pins
-on the routed database comes first. Gate-level runs, equivalence,
-crossings, DRC, LVS, IR drop and power have not run on the current
-RTL.
+``make signoff NUM_THREADS=8`` on the database of the second fix and
+trim pass started at 08:31 UTC on commit 661ccaa; at the commit of this
+record it has not reported, and no figure of it stands here. On the RTL
+of this run, gate-level runs, equivalence, crossings, DRC, LVS, power
+and slack have run only on the first pass's database, in the stopped
+sign-off run of section 3.1, which passed them.

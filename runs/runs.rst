@@ -44,7 +44,11 @@ clean-3  c0fd581  cts     -28.2     -0.19     +2.1       --        --   17,054  
 clean-3  c0fd581  groute  -34.0     -0.03     0.0        0         --   17,078      no overflow; only the rst_fabric_n bound fails
 clean-3  c0fd581  route   -6.3      -0.01     -27.8      0         0    17,078      ECO stage of 5d219e5: clk_fabric tree in SLVT, bound +36.7 ps
 clean-3  c0fd581  eco     +21.4     0         -8.3       --        0    17,261      hold on 3 east inputs (late port registers), 2 slew misses left (clean_3.rst)
-clean-3  c0fd581  skew    +8.1      0         -1.6       --        0    17,261      37 clock buffers swapped; final report: hold -1.6 ps, 2 slew misses; sign-off not run
+clean-3  c0fd581  skew    +8.1      0         -1.6       --        0    17,261      37 clock buffers swapped; final report: hold -1.6 ps, 2 slew misses
+clean-3  c97dcc0  fix     +8.2      0         +5.5       --        0    17,262      13 HB2xp67 hold buffers, 6 repeaters; one new slew miss on a rerouted neighbour net (clean_3.rst)
+clean-3  d8bbee1  trim    +8.2      0         +5.5       --        0    17,262      Vt swaps of 3 cells; cell report: 13 HB2xp67 hold buffers off the approved list, sign-off stopped
+clean-3  fa34020  fix     --        --        --         --        0    --          second pass: 16 BUFx2 hold buffers, 6 repeaters; routed clean in 3,265 s
+clean-3  661ccaa  trim    +8.2      0         +5.6       --        0    17,262      same 3 Vt swaps; final report: no slew, capacitance or fanout violator
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -93,7 +97,9 @@ event timing mend to clean-2's, from the committed files into an empty
 build folder (``make handoff NUM_THREADS=8``, ``runs/clean_3.rst``),
 with the flow of c0fd581 and the ECO stage of 5d219e5. Its route row is
 the ECO stage's first timing of the routed database, after that stage's
-swap of the clk_fabric tree to SLVT.
+swap of the clk_fabric tree to SLVT. Its fix and trim rows are the
+final stage's report of each stage's database; the fix and trim stages
+were added at the commits named, after the skew stage had run.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

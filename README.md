@@ -14,20 +14,25 @@ L2's early demand accesses from a 1,024-bit restored-set scoreboard. It is
 one flat block on ASAP7 at 850 MHz with seven SRAM macros, SystemVerilog RTL
 and a small Tcl flow library driven by make.
 
-![Routed iguana_sre, run clean-1](runs/clean_1/iguana_sre_routed.png)
+![Routed iguana_sre, run clean-3](runs/clean_3/iguana_sre_routed.png)
 
 The design is **not signed off** at this commit. The RTL and the
 hand-off stage changed after the sign-off of run clean-1 to mend seven
 faults (`runs/clean_3.rst`, section 1); each RTL mend came with a bench
-check that fails on the RTL before it. Run clean-3 lays
-out the current RTL from an empty build folder with `make handoff
-NUM_THREADS=8`, and has built every stage to GDS and the hand-off
-views. Its detailed route ended with no violation; the final
-database's own timing reads setup +8.1 ps at SS and the rst_fabric_n
-bound +37.0 ps (after the ECO stage's swap of the `clk_fabric` tree to
-SLVT), but hold -1.6 ps at FF on one east input register and two slew
-misses (open items). The full sign-off run of that database has not
-been made. Run clean-1, whose
+check that fails on the RTL before it. Run clean-3 lays out the current
+RTL from an empty build folder with `make handoff NUM_THREADS=8`, and
+has built every stage to GDS and the hand-off views with the flow of
+commit 661ccaa: the routed ECO, the skew stage, and the fix and trim
+stages, which meet the last hold and slew misses on the routed database
+with 16 hold buffers, 6 repeaters and 3 Vt swaps, all of the approved
+list. The final database's own timing reads setup +8.2 ps at SS and
+hold +5.6 ps at FF, with no slew, capacitance or fanout violator
+(`runs/clean_3.rst`, section 3.2). The full sign-off run of that
+database has not reported at this commit. A sign-off run of the first
+fix pass, whose hold buffers were the kit's HB2xp67 and so off the
+approved list, passed 20 checks (slack, electrical, lvs, drc, gatesim,
+equiv and crossings among them) before it was stopped, and that
+database is not kept (section 3.1). Run clean-1, whose
 figures stood in this file up to commit 5a2c955, signed off the RTL of
 commit 0b6c109: its full sign-off run ended `SIGNOFF PASS` (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to
@@ -38,7 +43,7 @@ hold for that RTL only.
 ## Targets and results
 
 Rows marked clean-3 come from the build of the current design
-(`runs/clean_3.rst`), so far as it has gone, and rows marked bench from
+(`runs/clean_3.rst`), from the flow's own reports, and rows marked bench from
 the sign-off run of design, bench, coverage and mutants on the RTL and
 bench of commit c0fd581. Rows marked clean-1 come
 from run clean-1 (`runs/clean_1.rst`) on the RTL of commit 0b6c109: a
@@ -51,12 +56,14 @@ final database (section 7). Earlier runs are listed in `runs/runs.rst`.
 |---------------------------------|---------------------------|------------------------------------------------------|--------------|
 | placed setup at SS, ideal clocks | within about 5% of 1,176 ps | +13.3 ps (+14.0 ps in clean-1) | clean-3 |
 | clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | +3.4 ps (west_req_ready to west_wr_data[424]); +6.1 ps before the skew stage | clean-1 |
+| setup and hold in the flow's timing of the final database | slack at least 0 | setup +8.2 ps at SS, hold +5.6 ps at FF (+7.1 ps at SS with the SDC read after the SPEF) | clean-3 |
 | hold at every corner, both modes | slack at least 0 | +7.4 ps at FF, +9.0 ps at SS, +11.1 ps at TT, in func and in shift | clean-1 |
 | crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +3.3 ps              | clean-1      |
 | port-register clock arrival     | within 5% of the period of the mean | clk_core 41.2 ps at TT, 46.5 ps at FF, 34.8 ps at SS (at most 58.8); clk_fabric 3.0 ps (at most 100) | clean-1 |
 | clock-pin slew at TT            | at most 60 ps             | 47.1 ps | clean-1 |
 | slew and capacitance            | Liberty and SDC limits    | none over the limits (electrical 13 of 13)           | clean-1      |
-| cells                           | about 50,000 (ceiling 100,000) | 115,555 synthesised, 116,118 placed, 125,814 after global route (clean-1: 114,668, 116,168 and 131,183 routed) | clean-3 |
+| slew and capacitance, flow's timing | Liberty limits       | no violator in the final report; largest input slew 303.8 ps of 320 | clean-3 |
+| cells                           | about 50,000 (ceiling 100,000) | 115,555 synthesised, 116,118 placed, 128,326 routed (clean-1: 114,668, 116,168 and 131,183) | clean-3 |
 | starting utilisation            | 48% after halos           | 48.5% placed (cells over core less halos)           | clean-3      |
 | outline                         | height 1.3 x width        | 180.0 x 234.0 um core (1.30)                         | clean-1      |
 | SLVT share                      | at most 25%               | 0.3% (340 cells) on the routed netlist                      | clean-1      |
@@ -92,9 +99,11 @@ Closed on the current design:
   of commit 49a96cf (below), before the event timing mend.
 * Clock trees, global route (no overflow), detailed route (0 router
   violations), the routed ECO's repair round (rerouted with no
-  violation), the skew stage (37 clock buffers swapped), the final
-  database, GDS and hand-off views of run clean-3 (`runs/clean_3.rst`);
-  setup met in the flow's timing (+8.1 ps at SS).
+  violation), the skew stage (37 clock buffers swapped), the fix stage
+  (16 hold buffers and 6 repeaters, rerouted with no violation), the
+  trim stage (3 Vt swaps), the final database, GDS and hand-off views
+  of run clean-3 (`runs/clean_3.rst`); setup, hold and slew met in the
+  flow's timing (setup +8.2 ps at SS, hold +5.6 ps at FF).
 * The hand-off stage's func and shift SDCs and its timing views at SS
   and FF, each in a session of its own under the func SDC, written from
   run clean-3's final database.
@@ -118,19 +127,13 @@ the current design:
 
 Open:
 
-* The layout of the current design: run clean-3's final database
-  misses hold by 1.6 ps at FF on `east_rx_data[201]` into its east
-  receive capture register, whose clock arrives about 44 ps after the
-  mean from which the port's budget counts, and slew by 29.9 ps and
-  0.02 ps against 320 ps at `u_east_port.u_receive.capture_data[264]`
-  and `[277]`. The ECO stage's repair round left them (hold -8.3 ps on
-  three such registers before the skew stage's swaps) and its Vt-swap
-  rounds cannot mend them. A repair of those pins on the routed
-  database and the full sign-off run (`make signoff`) are to be made. Gate-level runs,
-  equivalence and crossings (the new asynchronous reset of the
-  `ahb_hreadyout` flip-flop among them) have not run on the current
-  RTL. Until that sign-off passes, the
-  design is not signed off.
+* The full sign-off run (`make signoff`) of run clean-3's final
+  database has not reported at this commit; until it ends
+  `SIGNOFF PASS` with the project's own checks beside it, the design
+  is not signed off. On the first fix pass's database, which differed
+  in its 13 hold buffers (HB2xp67, off the approved list), 20 checks
+  passed before the run was stopped; clocks, routing, ir, faults and
+  goals had not reported (`runs/clean_3.rst`, section 3.1).
 * The hand-off views of run clean-3 come from a database that is not
   signed off (above).
 * One mutant of the ring survives (control 19 of 20, within the bar of
@@ -173,9 +176,18 @@ Open:
   47 partly over one and 68 clear of the macros, most of those in the
   cell-free corners (`runs/clean_1.rst`, section 9).
 * One uninterrupted `make signoff` from a fresh checkout has not been
-  made (about eight hours at 8 threads: in clean-3 the detailed route
-  took 1 h 51 min and the ECO stage 3 h 5 min, and clean-1's sign-off
-  run 1 h 25 min).
+  made (about nine hours at 8 threads: in clean-3 the detailed route
+  took 1 h 51 min, the ECO stage 3 h 5 min and the fix stage 58 min,
+  and clean-1's sign-off run 1 h 25 min).
+* The fix stage's route unroutes the nets of every cell that abuts a
+  changed cell, and such a net can come back longer or lower: in
+  clean-3 the input net of `capture_data[244]` came back at 326.2 ps of
+  slew, which the trim stage's SLVT input buffer took to 303.8 ps,
+  inside the stage's 8% margin of the 320 ps limit. Hold at SS, as the
+  flow reads it, is +7.1 ps, and sign-off's hold on the first pass's
+  database read +0.6 ps at SS on `capture_data[227]`, an east receive
+  capture register fed straight from its port, 6 ps below the flow's
+  reading of the same path.
 * Each routed ECO round that adds cells reroutes about a quarter of the
   block (the router's rule for abutting cells) and takes over an hour.
   Its route was stopped by DRT-1231 on an untouched pin in clean-1 and
@@ -198,7 +210,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 | `make place`          | synthesis, floorplan, scan replacement, placement                          |
 | `make route`          | clock trees, global route with repair, detailed route                      |
 | `make skew`           | the routed ECO stage, then Vt swaps of the clock subtrees of late port registers |
-| `make gds`            | the routed ECO and skew stages, final database, netlist, SPEF and GDS       |
+| `make gds`            | the routed ECO, skew, fix (hold buffers and repeaters on the routed database) and trim (Vt swaps) stages, final database, netlist, SPEF and GDS |
 | `make handoff`        | after `make gds`: abstract LEF, timing views at the slow and fast corners under the func constraints, the func and shift SDCs, netlist, SPEF and GDS |
 | `make congestion-map` | the global route's congestion map and its spread                           |
 | `make signoff`        | everything from a clean checkout to GDS, then the full sign-off run (figures to `runs/signoff.csv`) and the project's own checks on the routed netlist |
