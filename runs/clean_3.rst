@@ -276,9 +276,63 @@ before (README, open items).
 5. Sign-off
 ===========
 
-``make signoff NUM_THREADS=8`` on the database of the second fix and
-trim pass started at 08:31 UTC on commit 661ccaa; at the commit of this
-record it has not reported, and no figure of it stands here. On the RTL
-of this run, gate-level runs, equivalence, crossings, DRC, LVS, power
-and slack have run only on the first pass's database, in the stopped
-sign-off run of section 3.1, which passed them.
+``make signoff NUM_THREADS=8`` on commit 661ccaa (GDS and hand-off
+already built from the second fix and trim pass) ran the full sign-off
+run with ``signoff/pending`` empty, and the project's own checks beside
+it. The sign-off run's verdict (``runs/clean_3/signoff_full.log``)::
+
+   FAIL  clocks       13 of 16 items passed, 2928 s
+           fail port_skew/func/SS/clk_core: 0.076101 ns (at most 0.0588), u_ring.g_fifo[3].value[62]$_DFF_P_/CLK at 0.5883, mean 0.5122; 3 of 1709 port registers over
+           fail slew/func/TT: 71.189 ps (at most 60), u_ring.read_address[7]$_SDFF_PP0_/CLK; 9 of 20471 pins over
+           fail slew/shift/TT: 71.189 ps (at most 60), u_ring.read_address[7]$_SDFF_PP0_/CLK; 9 of 20471 pins over
+   SIGNOFF FAIL iguana_sre (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+It fails clocks on two items; every other check that has something to
+judge passes:
+
+* port skew, func, SS, clk_core: 76.1 ps from the mean against
+  58.8 ps, at ``u_ring.g_fifo[3].value[62]`` (clock at 588.3 ps, mean
+  512.2 ps); 3 of 1,709 port registers are over. The registers of ring
+  FIFO entry 3 sit behind their clock gate, whose branch arrives 60 to
+  76 ps after the mean at SS. The skew stage read its latest port
+  register at +53.7 ps, over its own list of 1,848 port registers
+  taken from the flow SDC (``scan_en`` free), with its own extraction;
+  it did not swap this branch, so either its list left these registers
+  out or its timing read them earlier. Which of the two has not been
+  found.
+* clock-pin slew at TT, func and shift: 71.2 ps against 60 ps at
+  ``u_ring.read_address[7]``; 9 of 20,471 clock pins are over. The flow
+  has no check of clock-pin slew at TT (as in run trial-2, README).
+
+These come from the clock tree, which the fix and trim stages did not
+touch.
+
+==========================  ==============================================================
+Figure                      Sign-off of clean-3
+==========================  ==============================================================
+setup, func, SS             +21.4 ps (``u_expander.mode[1]`` to the ring FIFO entry 2 clock
+                            gate enable); rst_fabric_n bound +36.5 ps in shift at SS
+setup, TT and FF            +74.4 ps and +93.2 ps, both the rst_fabric_n bound
+hold, func and shift        +1.2 ps at SS (``east_rx_data[227]`` into its capture register),
+                            +6.7 ps at TT and +4.5 ps at FF (``east_rx_data[264]``)
+slew and capacitance        electrical 13 of 13
+ir                          VDD 1.13%, VSS 1.01% (at most 3%)
+power                       71.6 mW at TT, test=workload activity
+faults, goals               4 of 4; 4 of 4 (latencies 10 and 9, east utilisation 0.9998,
+                            intake 0.977)
+routing, drc, lvs           5 of 5; 3 of 3 (92 of 456 windows); 7 of 7
+gatesim, equiv, crossings   24 of 24; 6 of 6 (scan_en = 0); 8 of 8
+bench, coverage, mutants    16 of 16; 3 of 3; 2 of 2 (control survivor 109, as before)
+==========================  ==============================================================
+
+The project's own steps of ``make signoff`` passed: the four-state run
+(XPROP PASS), the floorplan check (62 of 62), the shift of the routed
+netlist (8 of 8 chains) and the cell report on the routed netlist
+(128,326 standard cells, none outside the approved list, 502 SLVT
+cells, 0.4%). No release run was made.
+
+The next step is a repair of the clock tree on the routed database:
+the port registers' list of the skew stage compared with sign-off's
+for ring FIFO entry 3, a faster flavour for the buffers above that
+branch, and for the leaf nets of the nine clock pins over 60 ps a
+faster or stronger driver, with a flow check of clock-pin slew at TT.

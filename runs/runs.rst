@@ -48,7 +48,7 @@ clean-3  c0fd581  skew    +8.1      0         -1.6       --        0    17,261  
 clean-3  c97dcc0  fix     +8.2      0         +5.5       --        0    17,262      13 HB2xp67 hold buffers, 6 repeaters; one new slew miss on a rerouted neighbour net (clean_3.rst)
 clean-3  d8bbee1  trim    +8.2      0         +5.5       --        0    17,262      Vt swaps of 3 cells; cell report: 13 HB2xp67 hold buffers off the approved list, sign-off stopped
 clean-3  fa34020  fix     --        --        --         --        0    --          second pass: 16 BUFx2 hold buffers, 6 repeaters; routed clean in 3,265 s
-clean-3  661ccaa  trim    +8.2      0         +5.6       --        0    17,262      same 3 Vt swaps; final report: no slew, capacitance or fanout violator
+clean-3  661ccaa  trim    +8.2      0         +5.6       --        0    17,262      same 3 Vt swaps; sign-off: SIGNOFF FAIL on clocks (port skew at SS, clock-pin slew at TT), setup +21.4 ps, hold +1.2 ps (clean_3.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)

@@ -25,27 +25,28 @@ has built every stage to GDS and the hand-off views with the flow of
 commit 661ccaa: the routed ECO, the skew stage, and the fix and trim
 stages, which meet the last hold and slew misses on the routed database
 with 16 hold buffers, 6 repeaters and 3 Vt swaps, all of the approved
-list. The final database's own timing reads setup +8.2 ps at SS and
-hold +5.6 ps at FF, with no slew, capacitance or fanout violator
-(`runs/clean_3.rst`, section 3.2). The full sign-off run of that
-database has not reported at this commit. A sign-off run of the first
-fix pass, whose hold buffers were the kit's HB2xp67 and so off the
-approved list, passed 20 checks (slack, electrical, lvs, drc, gatesim,
-equiv and crossings among them) before it was stopped, and that
-database is not kept (section 3.1). Run clean-1, whose
+list. The full sign-off run of that database (`make signoff` on
+commit 661ccaa, `runs/clean_3.rst`, section 5) ended `SIGNOFF FAIL`:
+clocks failed, on the port skew of three registers of ring FIFO entry 3
+at SS (76.1 ps from the mean against 58.8 ps) and on the clock-pin slew
+of nine pins at TT (71.2 ps against 60 ps); slack, electrical, routing,
+drc, lvs, ir, power, gatesim, equiv, crossings, bench, coverage,
+mutants and the other checks passed, and so did the project's own
+checks beside it, the cell report among them. Run clean-1, whose
 figures stood in this file up to commit 5a2c955, signed off the RTL of
 commit 0b6c109: its full sign-off run ended `SIGNOFF PASS` (29 checks
 passed; frozen, antenna, rebuilt, levels and record had nothing to
-judge) and its release run as well (30 checks passed). Those figures,
-in `runs/signoff.csv` and in the rows of the table below marked clean-1,
-hold for that RTL only.
+judge) and its release run as well (30 checks passed); they hold for
+that RTL only (`runs/clean_1.rst`), and `runs/signoff.csv` now holds
+the figures of clean-3's sign-off run.
 
 ## Targets and results
 
-Rows marked clean-3 come from the build of the current design
-(`runs/clean_3.rst`), from the flow's own reports, and rows marked bench from
-the sign-off run of design, bench, coverage and mutants on the RTL and
-bench of commit c0fd581. Rows marked clean-1 come
+Rows marked clean-3 come from the build of the current design and its
+full sign-off run on commit 661ccaa (`runs/clean_3.rst`, sections 3
+and 5), and rows marked bench from the sign-off run of design, bench,
+coverage and mutants on the RTL and bench of commit c0fd581 (the full
+run on 661ccaa passed the same checks). Rows marked clean-1 come
 from run clean-1 (`runs/clean_1.rst`) on the RTL of commit 0b6c109: a
 build of every stage from the committed files into an empty build
 folder, with the flow of commit bb51a10, the ECO stage of commit 0f314fc
@@ -55,28 +56,26 @@ final database (section 7). Earlier runs are listed in `runs/runs.rst`.
 | Target                          | Specification             | Measured                                             | Run          |
 |---------------------------------|---------------------------|------------------------------------------------------|--------------|
 | placed setup at SS, ideal clocks | within about 5% of 1,176 ps | +13.3 ps (+14.0 ps in clean-1) | clean-3 |
-| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | +3.4 ps (west_req_ready to west_wr_data[424]); +6.1 ps before the skew stage | clean-1 |
-| setup and hold in the flow's timing of the final database | slack at least 0 | setup +8.2 ps at SS, hold +5.6 ps at FF (+7.1 ps at SS with the SDC read after the SPEF) | clean-3 |
-| hold at every corner, both modes | slack at least 0 | +7.4 ps at FF, +9.0 ps at SS, +11.1 ps at TT, in func and in shift | clean-1 |
-| crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded; rst_fabric_n path +3.3 ps              | clean-1      |
-| port-register clock arrival     | within 5% of the period of the mean | clk_core 41.2 ps at TT, 46.5 ps at FF, 34.8 ps at SS (at most 58.8); clk_fabric 3.0 ps (at most 100) | clean-1 |
-| clock-pin slew at TT            | at most 60 ps             | 47.1 ps | clean-1 |
-| slew and capacitance            | Liberty and SDC limits    | none over the limits (electrical 13 of 13)           | clean-1      |
-| slew and capacitance, flow's timing | Liberty limits       | no violator in the final report; largest input slew 303.8 ps of 320 | clean-3 |
+| clk_core setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 at 1,176 ps | +21.4 ps (u_expander.mode[1] to the clock gate enable of ring FIFO entry 2) | clean-3 |
+| hold at every corner, both modes | slack at least 0 | +1.2 ps at SS (east_rx_data[227] into its capture register), +6.7 ps at TT, +4.5 ps at FF, in func and in shift | clean-3 |
+| crossings and asynchronous inputs | bounded by 1,176 ps     | all bounded (crossings 8 of 8); rst_fabric_n path +36.5 ps at SS | clean-3 |
+| port-register clock arrival     | within 5% of the period of the mean | **fails**: clk_core 76.1 ps at SS on 3 of 1,709 registers (ring FIFO entry 3, at most 58.8); within the limit at TT and FF | clean-3 |
+| clock-pin slew at TT            | at most 60 ps             | **fails**: 71.2 ps at u_ring.read_address[7], 9 of 20,471 pins over | clean-3 |
+| slew and capacitance            | Liberty and SDC limits    | none over the limits (electrical 13 of 13)           | clean-3      |
 | cells                           | about 50,000 (ceiling 100,000) | 115,555 synthesised, 116,118 placed, 128,326 routed (clean-1: 114,668, 116,168 and 131,183) | clean-3 |
 | starting utilisation            | 48% after halos           | 48.5% placed (cells over core less halos)           | clean-3      |
 | outline                         | height 1.3 x width        | 180.0 x 234.0 um core (1.30)                         | clean-1      |
-| SLVT share                      | at most 25%               | 0.3% (340 cells) on the routed netlist                      | clean-1      |
-| cells outside approved list     | none                      | none (131,183 standard cells) on the routed netlist                   | clean-1      |
-| signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations, routing 5 of 5 | clean-1 |
-| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows; eight more draws passed, nine covering 308 of the 456), lvs 7 of 7 | clean-1      |
-| static IR drop                  | 3% per rail               | VDD 1.14%, VSS 1.02% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | clean-1        |
-| power at the workload           | recorded                  | 71.9 mW at TT, test=workload activity, macros at their stated power | clean-1 |
+| SLVT share                      | at most 25%               | 0.4% (502 cells) on the routed netlist               | clean-3      |
+| cells outside approved list     | none                      | none (128,326 standard cells) on the routed netlist  | clean-3      |
+| signal layers                   | M1 to M7                  | M2 to M7, no global-route overflow, 0 router violations, routing 5 of 5 | clean-3 |
+| DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows), lvs 7 of 7 | clean-3      |
+| static IR drop                  | 3% per rail               | VDD 1.13%, VSS 1.01% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | clean-3 |
+| power at the workload           | recorded                  | 71.6 mW at TT, test=workload activity, macros at their stated power | clean-3 |
 | save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | bench, c0fd581 |
 | east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | bench, c0fd581 |
 | compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | bench, c0fd581 |
 | bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; lines 100%, branches 99.4%; mutants 30 of 30 and 19 of 20 (one survivor, below) | bench, c0fd581 |
-| gate-level runs                 | every run on both netlists | 22 of 22 items (synthesised and routed netlists); not yet run on the current RTL | clean-1 |
+| gate-level runs                 | every run on both netlists | 24 of 24 items (synthesised and routed netlists) | clean-3 |
 
 ## Closed and open
 
@@ -102,40 +101,44 @@ Closed on the current design:
   violation), the skew stage (37 clock buffers swapped), the fix stage
   (16 hold buffers and 6 repeaters, rerouted with no violation), the
   trim stage (3 Vt swaps), the final database, GDS and hand-off views
-  of run clean-3 (`runs/clean_3.rst`); setup, hold and slew met in the
-  flow's timing (setup +8.2 ps at SS, hold +5.6 ps at FF).
+  of run clean-3 (`runs/clean_3.rst`).
+* In the full sign-off run of run clean-3 (`runs/clean_3.rst`,
+  section 5): slack (setup +21.4 ps, hold +1.2 ps at SS), electrical,
+  routing, drc (92 of 456 windows), lvs, ir, power, parasitics,
+  corners, gatesim, equiv, crossings, structure, design, bench,
+  coverage, mutants, faults, goals, sdc, constrained, exceptions, rtl,
+  placement, macros, grid and size; and the project's own checks beside
+  it: floorplan 62 of 62, the routed netlist's scan shift 8 of 8 chains,
+  the cell report (none outside the approved list) and XPROP PASS.
 * The hand-off stage's func and shift SDCs and its timing views at SS
   and FF, each in a session of its own under the func SDC, written from
   run clean-3's final database.
 
-Closed on clean-1, the RTL of commit 0b6c109, and not yet repeated on
-the current design:
+Closed on clean-1, the RTL of commit 0b6c109, and not repeated on the
+current design:
 
-* A final database that meets setup, hold and slew: clean-1's routed
-  ECO round and the skew stage's Vt swaps of 18 leaf clock buffers.
 * The full sign-off run (`runs/clean_1.rst`, section 7): `SIGNOFF PASS`,
-  29 checks passed, among them slack, clocks, electrical, routing, drc,
-  lvs, ir, power, gatesim, structure, equiv, crossings, bench, coverage,
-  mutants, faults and goals; its figures are in `runs/signoff.csv`.
-* The release run on the same database (`make signoff-release`,
-  `runs/clean_1.rst`, section 9): `SIGNOFF PASS`, 30 checks passed, its
-  figures compared with `runs/signoff.csv` (record, 24 of 24).
-* The project's own checks on the routed netlist, run by `make signoff`
-  beside the sign-off run: the floorplan check, the scan shift
-  simulation of the routed netlist and the cell report; the ECO stage's
-  wire check (`flow/wire_check.tcl`).
+  29 checks passed, clocks among them, and the release run on the same
+  database (`runs/clean_1.rst`, section 9): `SIGNOFF PASS`, 30 checks.
 
 Open:
 
-* The full sign-off run (`make signoff`) of run clean-3's final
-  database has not reported at this commit; until it ends
-  `SIGNOFF PASS` with the project's own checks beside it, the design
-  is not signed off. On the first fix pass's database, which differed
-  in its 13 hold buffers (HB2xp67, off the approved list), 20 checks
-  passed before the run was stopped; clocks, routing, ir, faults and
-  goals had not reported (`runs/clean_3.rst`, section 3.1).
+* Clocks fail on run clean-3's final database, so the design is not
+  signed off: the port skew of ring FIFO entry 3's registers at SS
+  (76.1 ps from the mean against 58.8 ps, 3 of 1,709 port registers)
+  and the clock-pin slew at TT (71.2 ps against 60 ps at
+  `u_ring.read_address[7]`, 9 of 20,471 pins). Both come from the clock
+  tree. The skew stage read its latest port register at +53.7 ps with
+  its own port-register list (1,848, from the flow SDC) and did not
+  reach this branch; why has not been found. The flow has no check of
+  clock-pin slew at TT. The next step is a scripted repair of the clock
+  tree on the routed database and a flow check of both, then sign-off
+  again; no release run was made.
 * The hand-off views of run clean-3 come from a database that is not
   signed off (above).
+* Hold at SS is +1.2 ps in sign-off on an east receive capture register
+  fed straight from its port, where the flow's own timing read about
+  6 ps more (`runs/clean_3.rst`, section 3.1).
 * One mutant of the ring survives (control 19 of 20, within the bar of
   14): `to_fifo` stuck at 1 in the input select of FIFO entry 2
   (`rtl/sre_ring.sv`, `take_input`). By reasoning it changes no output:
@@ -169,9 +172,9 @@ Open:
   signed-off database. The change waits for a rebuild from the clock
   tree on with a clock-pin slew limit in the clock tree stage and a
   flow check of clock-pin slew at TT.
-* The deck's DRC runs on drawn windows: nine draws of 92 of the 456
-  windows passed on clean-1's GDS, and together they ran the deck on
-  308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
+* The deck's DRC runs on drawn windows: on clean-3's GDS the sign-off
+  run's 92 of the 456 windows passed, and on clean-1's GDS nine draws of
+  92 windows passed, which together ran the deck on 308 windows (`scripts/drc_windows.py`, `runs/clean_1/drc_windows.txt`).
   148 windows have never been run through it: 33 wholly inside a macro,
   47 partly over one and 68 clear of the macros, most of those in the
   cell-free corners (`runs/clean_1.rst`, section 9).
@@ -183,11 +186,7 @@ Open:
   changed cell, and such a net can come back longer or lower: in
   clean-3 the input net of `capture_data[244]` came back at 326.2 ps of
   slew, which the trim stage's SLVT input buffer took to 303.8 ps,
-  inside the stage's 8% margin of the 320 ps limit. Hold at SS, as the
-  flow reads it, is +7.1 ps, and sign-off's hold on the first pass's
-  database read +0.6 ps at SS on `capture_data[227]`, an east receive
-  capture register fed straight from its port, 6 ps below the flow's
-  reading of the same path.
+  inside the stage's 8% margin of the 320 ps limit.
 * Each routed ECO round that adds cells reroutes about a quarter of the
   block (the router's rule for abutting cells) and takes over an hour.
   Its route was stopped by DRT-1231 on an untouched pin in clean-1 and
