@@ -124,7 +124,7 @@ endif
 SIGNOFF_RUN := $(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) -D build=$(BUILD)
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench early early-placed check-cells check-cells-final xprop model
+.PHONY: bench early early-placed check-cells check-cells-final xprop formal model
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench
 
@@ -142,6 +142,10 @@ check-cells-final: cells $(FINAL_NETLIST)
 
 xprop:
 	tests/xprop/run.sh $(BUILD)/xprop
+
+# The ring's surviving mutant against the RTL, proved with scan_en low
+formal:
+	tests/formal/run.sh $(BUILD)/formal
 
 model:
 	$(MAKE) -C model/murphi
@@ -170,7 +174,7 @@ signoff-release:
 ci:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/steps/ci \
 	    "synth" \
-	    "place +signoff-ci +xprop +check-cells" \
+	    "place +signoff-ci +xprop +formal +check-cells" \
 	    "+early-placed +check-floorplan +scan-sim"
 
 signoff:
