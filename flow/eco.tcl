@@ -137,9 +137,15 @@ for {set round $first_round} {1} {incr round} {
   # The router can stop with DRT-1231 (a pin without an access point)
   # on a cell that the repair did not touch. The next attempt starts
   # again from the repaired database, with that cell and the cells that
-  # abut it in its row unrouted as well.
+  # abut it in its row unrouted as well. Round 0 starts with the cells
+  # of eco_access_cells so unrouted.
   set access_file $pnr_dir/5_eco_access$round.txt
   file delete $access_file
+  if {$round == 0 && [llength $eco_access_cells]} {
+    set access [open $access_file w]
+    puts $access [join $eco_access_cells \n]
+    close $access
+  }
   for {set attempt 1} {1} {incr attempt} {
     set log $log_dir/5_eco_route$round[expr {$attempt > 1 ? "_$attempt" : ""}].log
     set start [clock seconds]

@@ -31,3 +31,9 @@ set eco_rounds              2
 set eco_round_repair        {full vt_swap}
 # Route sessions of a round at most, counting those that DRT-1231 stops
 set eco_route_attempts      2
+# Cells that lose their wires with their row neighbours from round 0's
+# first route attempt on. In run clean-3 that attempt stopped after
+# 4,287 s with DRT-1231 on this flip-flop's scan input, which the repair
+# had not touched, and the second attempt with it unrouted passed. A
+# name that the database lacks stops the route session.
+set eco_access_cells        {{u_compactor.u_queue.g_entry\[3\].value\[15\]$_SDFF_PN0_}}
