@@ -271,9 +271,12 @@ Step  Event
 The case holds REFILL_DATA back until 64 refills are in flight, one on each
 line of the line buffer, with a set of many valid ways waiting for a tag,
 returns one of its lines first and sends accesses to that set. Every answer
-must be "not restored" until the last line of the set is written. No bench
-run holds this case. Run test=backpressure holds refill data at 64 refills
-in flight but sends no access.
+must be "not restored" until the last line of the set is written. Run
+test=backpressure holds the case. The walk stops at 64 refills in flight
+with set 146 holding the last tag and 15 of its ways waiting. Only that
+set's refill data is then released while the L2 model offers an access to
+it in every cycle, and every answer before the set's last line write must
+be "not restored" and every answer from two cycles after it "restored".
 
 C2, image after the flush (``restore_messages``, FLUSH_REQ not ending the
 image). The table gives the trace.
@@ -288,9 +291,14 @@ Step  Event
 
 The case resets the core at several points of an image stream. The save
 agent model must stop the stream at FLUSH_REQ, and the following restore
-must rebuild every beat. No bench run holds this case. The bench resets the
-core in saves, in the refill phase and while idle, never in an image
-stream.
+must rebuild every beat. Run test=reset_edges holds the case. It resets the
+core at RESTORE_REQ, at the fourth image word, halfway through the stream
+and after the last word, with IMAGE_END held into the flush at the last
+point. No west write may follow, and the full restore after each reset must
+write every beat once and in order. An engine that took image words during the flush
+would not fail the run, because every RESTORE clears the ring, the expander
+and the image end, so with a save agent that keeps the rule such words never
+reach the L2.
 
 C3, answer lost in reset (``restore_pipeline``, L2 keeping its accesses).
 The table gives the trace.
@@ -323,8 +331,11 @@ Step  Event
 
 The case asserts ``rst_core_n`` twice before FLUSH_ACK, with refills in
 flight before the first reset, then restores. The extra FLUSH_ACK must be
-discarded, and no stale refill data may land. No bench run holds this case.
-Every run lets the flush end before the next core reset.
+discarded, and no stale refill data may land. Run test=core_reset holds
+the case in two rounds, with at least 32 refill halves in flight at the
+first reset. In the first round the extra FLUSH_ACK arrives in IDLE, and in
+the second the save agent holds it until the next RESTORE_REQ, so that it
+arrives in the image phase ahead of the first image word.
 
 5.2 Checks with a broken rule
 -----------------------------

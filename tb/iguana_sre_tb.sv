@@ -37,6 +37,9 @@ module iguana_sre_tb;
     localparam int IRQ_REJECTED   = 2;
     localparam int IRQ_CORE_RESET = 3;
 
+    localparam logic [2:0] KIND_IMAGE     = 3'd0;
+    localparam logic [2:0] KIND_IMAGE_END = 3'd7;
+
     localparam int PHASE_IDLE   = 0;
     localparam int PHASE_FLUSH  = 1;
     localparam int PHASE_REFILL = 4;
@@ -428,6 +431,31 @@ module iguana_sre_tb;
         rst_core_n = 1'b1;
     endtask
 
+    // The L2 takes any line write from the sixth edge of the reset to the
+    // next restore as stale.
+    task automatic core_reset_writes_off(input int cycles, input real assert_fraction,
+                                         input real release_fraction);
+        @(posedge clk_core);
+        #(period_ns * (0.05 + 0.9 * assert_fraction));
+        assert_core_reset();
+        wait_core(6);
+        l2.write_allowed = 0;
+        wait_core(cycles - 6);
+        #(period_ns * (0.05 + 0.9 * release_fraction));
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic wait_flush_request(input int count);
+        int start = cycle;
+        while (agent.flush_requests < count) begin
+            @(posedge clk_core);
+            if (cycle - start > 2000) begin
+                fail($sformatf("FLUSH_REQ %0d not seen after the core reset", count));
+                return;
+            end
+        end
+    endtask
+
     task automatic fabric_reset(input int cycles);
         @(posedge clk_fabric);
         #0.3;
@@ -445,7 +473,7 @@ module iguana_sre_tb;
 
     task automatic wait_flush_done();
         int start = cycle;
-        while (agent.flush_expected || agent.flush_pending) begin
+        while (agent.flush_expected || (agent.flush_acks_owed > 0 && !agent.acks_held)) begin
             @(posedge clk_core);
             if (cycle - start > 20000) begin
                 fail("no FLUSH_REQ and FLUSH_ACK after the core reset");
@@ -493,6 +521,14 @@ module iguana_sre_tb;
         for (int l = 0; l < 16; l++)
             value[32 * l +: 32] = image_flat[beat * 16 + l];
         return value;
+    endfunction
+
+    function automatic int valid_ways(input int set);
+        int count = 0;
+        for (int w = 0; w < 16; w++)
+            if (image_lane(set, w)[31:30] != 0)
+                count++;
+        return count;
     endfunction
 
     function automatic logic [511:0] random_beat();
@@ -990,6 +1026,8 @@ module iguana_sre_tb;
         agent.refill_hold = 0;
         finish_restore(1);
 
+        check_set_waiting_for_tags();
+
         // Restore held west until east_rx_ready falls
         load_restore_case("sparse");
         start_restore();
@@ -1026,6 +1064,124 @@ module iguana_sre_tb;
         if (refills_in_flight != 64)
             fail($sformatf("refill requests stop at %0d in flight (%s window), not 64",
                            refills_in_flight, which));
+    endtask
+
+    // ----------------------------------------------------------------
+    // Set waiting for refill tags
+    // ----------------------------------------------------------------
+
+    // Cycles in which the watched set has no refill in flight and ways
+    // still to request, numbered like the L2's acceptance cycles
+    int watched_set = -1;
+    int watched_ways = 0;
+    bit watched_gap [int];
+
+    always @(negedge clk_core) begin
+        if (watched_set >= 0) begin
+            automatic int requested = 0;
+            automatic int written = 0;
+            for (int w = 0; w < 16; w++) begin
+                requested += agent.refill_count[watched_set * 16 + w];
+                written += l2.line_writes[watched_set * 16 + w];
+            end
+            if (requested > 0 && requested == written && requested < watched_ways)
+                watched_gap[cycle] = 1;
+        end
+    end
+
+    // Three promoted sets of 16 valid ways and one of 15 take 63 tags. The
+    // fifth promoted set then gets the last tag, and 15 of its ways wait.
+    // Refill data returns for that set alone while the L2 offers it in
+    // every cycle.
+    task automatic check_set_waiting_for_tags();
+        int order [$];
+        int fifteen = -1;
+        int target;
+        int requests = 0;
+        int last_write;
+        int start;
+        int gap_accesses = 0;
+        int gap_restored = 0;
+        int early_restored = 0;
+        int late_accesses = 0;
+        int late_waiting = 0;
+
+        load_restore_case("sparse");
+        for (int s = 0; s < 1024; s++) begin
+            if (valid_ways(s) == 16 && order.size() < 4)
+                order.push_back(s);
+            if (valid_ways(s) == 15 && fifteen < 0)
+                fifteen = s;
+        end
+        order.insert(3, fifteen);
+        target = order[4];
+
+        agent.refill_hold = 1;
+        start_restore();
+        wait (agent.restore_request_seen);
+        foreach (order[i])
+            l2.miss_queue.push_back(order[i]);
+        wait_refill_window("waiting-set");
+        for (int w = 0; w < 16; w++)
+            requests += agent.refill_count[target * 16 + w];
+        if (agent.refill_set_order.size() != 5 || agent.refill_set_order[4] != target || requests != 1)
+            fail($sformatf("walk at rest with %0d sets requested and %0d refills of set %0d, not 5 sets ending with one refill of it",
+                           agent.refill_set_order.size(), requests, target));
+
+        // Target set offered in every cycle
+        watched_gap.delete();
+        watched_ways = valid_ways(target);
+        watched_set = target;
+        l2.clear_answer_log();
+        l2.log_answers = 1;
+        l2.miss_low = target;
+        l2.miss_high = target;
+        l2.miss_percent = 100;
+        wait_core(8);
+        agent.refill_release_set = target;
+        start = cycle;
+        while (l2.set_complete_cycle[target] < 0 && cycle - start < 20000)
+            @(posedge clk_core);
+        last_write = l2.set_complete_cycle[target];
+        wait_core(40);
+        l2.miss_percent = 0;
+        wait_core(8);
+        l2.log_answers = 0;
+        l2.miss_low = 0;
+        l2.miss_high = 1023;
+        watched_set = -1;
+
+        // Answers against the last line write
+        foreach (l2.logged_set[i]) begin
+            int accepted = l2.logged_accept_cycle[i];
+            if (watched_gap.exists(accepted)) begin
+                gap_accesses++;
+                gap_restored += l2.logged_restored[i];
+            end
+            if (last_write < 0 || accepted <= last_write)
+                early_restored += l2.logged_restored[i];
+            if (last_write >= 0 && accepted >= last_write + 2) begin
+                late_accesses++;
+                late_waiting += !l2.logged_restored[i];
+            end
+        end
+        $display("set %0d: %0d accesses with no refill of it in flight and ways waiting for tags, %0d answered restored",
+                 target, gap_accesses, gap_restored);
+        if (last_write < 0)
+            fail($sformatf("set %0d not refilled while only its data returned", target));
+        if (gap_accesses == 0)
+            fail($sformatf("no access to set %0d while its ways waited for tags with none in flight",
+                           target));
+        if (early_restored != 0)
+            fail($sformatf("set %0d answered restored %0d times before its last line write", target,
+                           early_restored));
+        if (late_accesses == 0 || late_waiting != 0)
+            fail($sformatf("set %0d answered not restored %0d times in %0d accesses from two cycles after its last line write",
+                           target, late_waiting, late_accesses));
+
+        agent.refill_release_set = -1;
+        agent.refill_hold = 0;
+        finish_restore(1);
     endtask
 
     // ----------------------------------------------------------------
@@ -1327,6 +1483,82 @@ module iguana_sre_tb;
         agent.refill_delay_max = 24;
         agent.flush_ack_sent = 0;
         run_restore(1);
+
+        // Two core resets before FLUSH_ACK
+        double_reset(0);
+        double_reset(1);
+    endtask
+
+    // Refill data from before the first reset holds both FLUSH_ACKs back
+    // past the second FLUSH_REQ. The first acknowledgement therefore ends
+    // the second flush, and the second reaches the engine in IDLE. With
+    // late set, the agent holds the second one until RESTORE_REQ, and it
+    // arrives in the image phase.
+    task automatic double_reset(input bit late);
+        int requests = agent.flush_requests;
+        int acks = agent.ack_accept_cycle.size();
+        int start;
+        logic [31:0] status;
+
+        agent.refill_delay_min = 400;
+        agent.refill_delay_max = 900;
+        agent.late_acks = late;
+        load_restore_case("light");
+        start_restore();
+
+        // Resets with refills in flight
+        wait (agent.outstanding_halves >= 32);
+        core_reset_writes_off(16, 0.3, 0.6);
+        wait_flush_request(requests + 1);
+        if (agent.flush_acks_owed != 1 || agent.ack_accept_cycle.size() != acks)
+            fail("FLUSH_ACK before the second core reset");
+        core_reset(17, 0.7, 0.2);
+        wait_flush_request(requests + 2);
+        $display("second FLUSH_REQ with %0d refill halves from before the first reset in flight",
+                 agent.outstanding_halves);
+        if (agent.outstanding_halves == 0)
+            fail("refill data drained before the second FLUSH_REQ");
+
+        // End of the flush
+        wait_flush_done();
+        if (agent.outstanding_halves != 0)
+            fail("FLUSH_ACK overtook earlier refill data");
+        if (agent.ack_accept_cycle.size() != acks + (late ? 1 : 2))
+            fail($sformatf("%0d FLUSH_ACKs taken at the end of the flush", agent.ack_accept_cycle.size() - acks));
+        expect_irq_bit(IRQ_CORE_RESET, 1, "core_reset");
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        agent.refill_delay_min = 1;
+        agent.refill_delay_max = 24;
+        start_restore();
+
+        // Restore going on past the held acknowledgement
+        if (late) begin
+            start = cycle;
+            while (agent.ack_accept_cycle.size() < acks + 2 && cycle - start < 5000)
+                @(posedge clk_core);
+            settle();
+            read_status(status);
+            if (int'(status[2:0]) == PHASE_IDLE) begin
+                fail($sformatf("STATUS %08h: a FLUSH_ACK in the image phase ended the restore", status));
+                return;
+            end
+        end
+        finish_restore(1);
+        agent.late_acks = 0;
+        if (agent.ack_accept_cycle.size() != acks + 2) begin
+            fail($sformatf("%0d FLUSH_ACKs taken for two core resets", agent.ack_accept_cycle.size() - acks));
+        end else if (late) begin
+            $display("second FLUSH_ACK taken %0d cycles after RESTORE_REQ and %0d before the first image word",
+                     agent.ack_accept_cycle[$] - agent.restore_request_cycle,
+                     agent.rx_accept_cycle[0] - agent.ack_accept_cycle[$]);
+            if (agent.ack_accept_cycle[$] <= agent.restore_request_cycle
+                || agent.ack_accept_cycle[$] >= agent.rx_accept_cycle[0])
+                fail("second FLUSH_ACK not taken between RESTORE_REQ and the first image word");
+        end else begin
+            $display("second FLUSH_ACK taken %0d cycles after the first",
+                     agent.ack_accept_cycle[$] - agent.ack_accept_cycle[acks]);
+        end
     endtask
 
     // ----------------------------------------------------------------
@@ -1352,6 +1584,71 @@ module iguana_sre_tb;
         end
         load_case("light");
         run_save(1);
+
+        // Core resets in an image stream, each followed by a full restore
+        load_restore_case("sparse");
+        for (int point = 0; point < 4; point++)
+            reset_in_image(point);
+    endtask
+
+    // Reset points: RESTORE_REQ, the first beat, halfway and the last image
+    // word. At the last point the agent holds IMAGE_END back over the reset
+    // to make it arrive in the flush. At the others, the word presented
+    // during the reset is taken in the flush, because the engine's ready is
+    // low until then.
+    task automatic reset_in_image(input int point);
+        int start;
+        int reset_word;
+        int cut = agent.streams_cut;
+        int words = 0;
+        bit image_end = 0;
+        string taken;
+        string stream;
+
+        start_restore();
+        wait (agent.restore_request_seen);
+        case (point)
+            1: wait (agent.image_pointer >= 3);
+            2: wait (agent.image_pointer >= agent.saved_count / 2);
+            3: begin
+                wait (agent.image_pointer >= agent.saved_count);
+                agent.rx_gap_percent = 100;
+            end
+            default: ;
+        endcase
+        reset_word = agent.image_pointer;
+        core_reset_writes_off(16 + point, point / 4.0, (3 - point) / 4.0);
+        agent.rx_gap_percent = 0;
+
+        // Stream words taken from the release to FLUSH_ACK
+        start = cycle;
+        while (agent.flush_expected || agent.flush_acks_owed > 0) begin
+            @(negedge clk_core);
+            if (east_rx_valid && east_rx_ready && east_rx_kind == KIND_IMAGE)
+                words++;
+            if (east_rx_valid && east_rx_ready && east_rx_kind == KIND_IMAGE_END)
+                image_end = 1;
+            if (cycle - start > 20000) begin
+                fail("no FLUSH_REQ and FLUSH_ACK after a core reset in an image stream");
+                break;
+            end
+        end
+        taken = $sformatf("%0d image words", words);
+        if (image_end)
+            taken = {taken, " and IMAGE_END"};
+        stream = "cut by FLUSH_REQ";
+        if (agent.streams_cut == cut)
+            stream = "complete before FLUSH_REQ";
+        $display("core reset at image word %0d of %0d: %s taken in the flush, stream %s", reset_word,
+                 agent.saved_count, taken, stream);
+        if (point < 3 && (words == 0 || agent.streams_cut == cut))
+            fail("image stream not running into the flush");
+        if (point == 3 && !image_end)
+            fail("IMAGE_END held over the core reset not taken in the flush");
+
+        wait_flush_done();
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        run_restore(1);
     endtask
 
     // ----------------------------------------------------------------

@@ -61,6 +61,8 @@ module sre_tb_agent (
     int refill_double_percent = 0;
     bit junk_rx               = 0;
     bit refill_hold           = 0;
+    int refill_release_set    = -1;
+    bit late_acks             = 0;
     bit quiet                 = 0;
 
     // ----------------------------------------------------------------
@@ -108,9 +110,13 @@ module sre_tb_agent (
 
     bit           flush_expected;
     int           flush_reset_cycle;
-    bit           flush_pending;
+    int           flush_acks_owed;
+    bit           acks_held;
     int           flush_requests;
     bit           flush_ack_sent;
+    int           ack_accept_cycle [$];
+    int           streams_cut;
+    int           restore_request_cycle;
 
     int           injected_single;
     int           injected_double;
@@ -425,8 +431,6 @@ module sre_tb_agent (
         flush_reset_cycle = cycle;
         save_active = 0;
         restore_active = 0;
-        image_sending = 0;
-        image_end_pending = 0;
     endfunction
 
     // ----------------------------------------------------------------
@@ -468,8 +472,12 @@ module sre_tb_agent (
         if (flush_expected) begin
             if (kind == KIND_FLUSH_REQ) begin
                 flush_expected = 0;
-                flush_pending = 1;
+                flush_acks_owed++;
                 flush_requests++;
+                if (image_sending || image_end_pending)
+                    streams_cut++;
+                image_sending = 0;
+                image_end_pending = 0;
             end else if (cycle > flush_reset_cycle + 4) begin
                 fail($sformatf("tx kind %0d before FLUSH_REQ after a core reset", kind));
             end
@@ -484,6 +492,8 @@ module sre_tb_agent (
                 if (!restore_active || restore_request_seen)
                     fail("unexpected RESTORE_REQ");
                 restore_request_seen = 1;
+                restore_request_cycle = cycle;
+                acks_held = 0;
                 image_sending = 1;
                 image_pointer = 0;
                 image_wait = 2 + $urandom_range(6);
@@ -661,11 +671,14 @@ module sre_tb_agent (
         if ($urandom_range(99) < rx_gap_percent)
             return;
 
-        // Flush acknowledgement after every earlier refill half
-        if (flush_pending && pending_tag.size() == 0 && !junk_rx) begin
+        // Flush acknowledgements in order, after every earlier refill half.
+        // With late_acks, those owed after the first wait for the next
+        // RESTORE_REQ and still go ahead of the image.
+        if (flush_acks_owed > 0 && pending_tag.size() == 0 && !junk_rx && !acks_held) begin
             present('0, KIND_FLUSH_ACK, '0, '0, '0);
-            flush_pending = 0;
+            flush_acks_owed--;
             flush_ack_sent = 1;
+            acks_held = late_acks && flush_acks_owed > 0;
             return;
         end
 
@@ -676,8 +689,8 @@ module sre_tb_agent (
             return;
         end
 
-        // Image stream
-        if (image_sending) begin
+        // Image stream, up to FLUSH_REQ
+        if (image_sending && !flush_request_taken()) begin
             if (image_wait > 0) begin
                 image_wait--;
                 return;
@@ -711,10 +724,11 @@ module sre_tb_agent (
         end
 
         // Refill halves in due order
-        if (refill_hold)
+        if (refill_hold && refill_release_set < 0)
             return;
         for (int i = 0; i < pending_tag.size(); i++)
-            if (pending_due[i] <= cycle) begin
+            if (pending_due[i] <= cycle &&
+                (!refill_hold || tag_line[pending_tag[i]] / 16 == refill_release_set)) begin
                 due_index = i;
                 break;
             end
@@ -740,11 +754,20 @@ module sre_tb_agent (
         end
     endtask
 
+    // The transmit process ends the stream at FLUSH_REQ, and its order
+    // against this process at an edge is free. The receive side therefore
+    // checks for the transfer itself.
+    function automatic bit flush_request_taken();
+        return sampled_east_tx_valid && east_tx_ready && sampled_east_tx_kind == KIND_FLUSH_REQ;
+    endfunction
+
     always @(posedge clk_core) begin
         cycle <= cycle + 1;
         if (east_rx_valid && sampled_east_rx_ready) begin
             if (rx_is_image && rx_word_index < MAX_WORDS)
                 rx_accept_cycle[rx_word_index] = cycle;
+            if (east_rx_kind == KIND_FLUSH_ACK)
+                ack_accept_cycle.push_back(cycle);
             rx_is_image = 0;
             east_rx_valid <= 1'b0;
             next_receive();
@@ -768,7 +791,15 @@ module sre_tb_agent (
         presented_cycle = 0;
         outstanding_halves = 0;
         peak_halves = 0;
+        flush_expected = 0;
+        flush_acks_owed = 0;
+        acks_held = 0;
         flush_requests = 0;
+        flush_ack_sent = 0;
+        streams_cut = 0;
+        restore_request_cycle = -1;
+        image_sending = 0;
+        image_end_pending = 0;
         injected_single = 0;
         injected_double = 0;
         rx_gap = 0;
