@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------
 
 set ::clock_tree_built 1
-set stage_input $::env(PNR_DIR)/5_trim.odb
+set stage_input $::env(PNR_DIR)/5_clock.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]

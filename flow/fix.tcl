@@ -5,18 +5,21 @@
 # The fix stage runs after the skew stage, in OpenROAD sessions of its
 # own:
 #
+#   fix_clock.tcl   lists the register clock pins over the clock-pin
+#                   slew bound at TT;
 #   fix_edit.tcl    reads 5_skew.odb with the skew stage's extraction,
-#                   puts a hold buffer in front of each endpoint under
-#                   the hold margin and a repeater on each net over the
-#                   slew limit less its margin, legalises the new cells
-#                   alone and takes the wires off the changed nets;
+#                   gives those pins a leaf buffer, puts a hold buffer
+#                   in front of each endpoint under the hold margin and
+#                   a repeater on each net over the slew limit less its
+#                   margin, legalises the new cells alone and takes the
+#                   wires off the changed nets;
 #   fix_route.tcl   routes those nets again and writes 5_fix.odb.
 #
 # The ECO stage's repair (eco_repair.tcl) sizes and buffers on the
 # parasitics of each round's extraction; the misses that the reroute of
 # its last full round left, and those that the skew stage's clock swaps
 # make, are met here by named edits, each listed in reports/5_fix.rpt.
-# Extraction stays out of both sessions, since it drops the router's
+# Extraction stays out of these sessions, since it drops the router's
 # patches (eco.tcl, header). The final stage extracts and times the
 # result.
 
@@ -30,7 +33,12 @@ set log_dir    $pnr_dir/logs
 file mkdir $report_dir $log_dir
 set openroad [info nameofexecutable]
 
-file delete $pnr_dir/5_fix.odb $pnr_dir/5_fix_edited.odb $pnr_dir/5_fix_access.txt
+file delete $pnr_dir/5_fix.odb $pnr_dir/5_fix_edited.odb $pnr_dir/5_fix_access.txt $pnr_dir/5_fix_clock.txt
+if {[catch {exec $openroad -no_init -exit $flow_dir/fix_clock.tcl > $log_dir/5_fix_clock.log 2>@1} message]} {
+  puts "fix: fix_clock.tcl failed, see $log_dir/5_fix_clock.log"
+  puts $message
+  exit 1
+}
 set start [clock seconds]
 if {[catch {exec $openroad -no_init -exit $flow_dir/fix_edit.tcl > $log_dir/5_fix_edit.log 2>@1} message]} {
   puts "fix: fix_edit.tcl failed, see $log_dir/5_fix_edit.log"

@@ -11,7 +11,10 @@
 #          its setup slack at SS leaves room for it;
 #   slew   each net with a load pin over the slew limit less the
 #          stage's margin gets a repeater halfway between its driver and
-#          the centre of those load pins, which it then drives.
+#          the centre of those load pins, which it then drives;
+#   clock  the register clock pins of one net that fix_clock.tcl found
+#          over the clock-pin slew bound at TT get a leaf buffer at
+#          their centre, which then drives them.
 #
 # insert_buffer appends a number to the cell and net names that it is
 # given, so the report names them with a '*'. The new cells are
@@ -42,7 +45,7 @@ read_sdc $::env(FLOW_SDC)
 
 # Every cell that the stage adds must be on the approved list, which
 # setup.tcl read as the list of cells not to use.
-foreach master [list $fix_hold_buffer $fix_repeater] {
+foreach master [list $fix_hold_buffer $fix_repeater $fix_clock_buffer] {
   if {$master in $dont_use} {
     error "fix_edit: $master is not on the approved list ($::env(DONT_USE_FILE))"
   }
@@ -99,10 +102,53 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Nets by their database names, which escape the brackets that the
+# timer's names leave bare
 set touched_nets [dict create]
+proc touch_net {net} {
+  dict set ::touched_nets [[sta::sta_to_db_net $net] getName] 1
+}
 proc touch {pin_name} {
-  set net [get_nets -of_objects [get_pins $pin_name]]
-  dict set ::touched_nets [get_full_name $net] 1
+  touch_net [get_nets -of_objects [get_pins $pin_name]]
+}
+
+# ----------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------
+
+# Pins from fix_clock.tcl, by the net that drives them. The leaf buffers
+# go in first, so that the hold search below times their registers with
+# the later clock.
+set clock_file [open $pnr_dir/5_fix_clock.txt r]
+set clock_loads [dict create]
+foreach line [split [read $clock_file] \n] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> pin slew] || ![llength [get_pins -quiet $pin]]} {
+    error "fix_edit: cannot read the line '$line' of 5_fix_clock.txt"
+  }
+  dict lappend clock_loads [get_full_name [get_nets -of_objects [get_pins $pin]]] [list $pin $slew]
+}
+close $clock_file
+set clock_count 0
+dict for {net loads} $clock_loads {
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach load $loads {
+    lassign [pin_xy [lindex $load 0]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [lindex $load 0]
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  touch_net [get_nets $net]
+  set name fix_clock_$clock_count
+  insert_buffer -buffer_cell $fix_clock_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  puts $report [format "clock: net %s, %s: %s* (%s) at (%.1f, %.1f) um" $net \
+                  [join [lmap load $loads {format "%s %.1f ps" {*}$load}] ", "] $name $fix_clock_buffer $x $y]
+  incr clock_count
 }
 
 # ----------------------------------------------------------------
@@ -184,7 +230,7 @@ dict for {net loads} $slew_loads {
   }
   set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
   set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-  dict set touched_nets $net 1
+  touch_net [get_nets $net]
   set name fix_slew_$repeater_count
   insert_buffer -buffer_cell $fix_repeater -load_pins [get_pins $pins] -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
@@ -208,8 +254,8 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-if {[llength $new_cells] != $hold_count + $repeater_count} {
-  error "fix_edit: [llength $new_cells] new cells, but $hold_count hold buffers and $repeater_count repeaters were inserted"
+if {[llength $new_cells] != $hold_count + $repeater_count + $clock_count} {
+  error "fix_edit: [llength $new_cells] new cells, but $hold_count hold buffers, $repeater_count repeaters and $clock_count clock buffers were inserted"
 }
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -230,7 +276,8 @@ dict for {name _} $touched_nets {
 }
 global_route -end_incremental
 
-puts $report [format "hold buffers %d, repeaters %d, nets rerouted %d" $hold_count $repeater_count [dict size $touched_nets]]
+puts $report [format "hold buffers %d, repeaters %d, clock buffers %d, nets rerouted %d" $hold_count $repeater_count \
+                $clock_count [dict size $touched_nets]]
 close $report
 
 set unrouted_file [open $pnr_dir/5_fix_unrouted.txt w]

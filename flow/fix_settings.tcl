@@ -25,5 +25,11 @@ set fix_setup_room          45.0
 set fix_slew_limit          320.0
 set fix_slew_margin         8.0
 set fix_repeater            BUFx4f_ASAP7_75t_L
+# Clock-pin slew: the specification's limit at TT and the margin kept
+# under it. The clock pins over the bound on one net get a leaf buffer
+# of their own at their centre, which splits the net.
+set fix_clock_slew_limit    60.0
+set fix_clock_slew_margin   10.0
+set fix_clock_buffer        BUFx4_ASAP7_75t_R
 # Route sessions at most, counting those that DRT-1231 stops
 set fix_route_attempts      3

@@ -93,7 +93,7 @@ SKEW_COMMAND        = $(call openroad_command,skew_time,5_skew_time) && $(call o
 
 # Hold buffers and repeaters for the last misses, on the routed
 # database (flow/fix.tcl, header).
-FIX_INPUTS         := $(SKEW_STAMP) $(FLOW_SDC_FILES) flow/fix.tcl flow/fix_settings.tcl flow/fix_edit.tcl \
+FIX_INPUTS         := $(SKEW_STAMP) $(FLOW_SDC_FILES) flow/fix.tcl flow/fix_settings.tcl flow/fix_clock.tcl flow/fix_edit.tcl \
                       flow/fix_route.tcl flow/wire_check.tcl
 FIX_STAMP          := $(STAMP_DIR)/5_fix.sha256
 FIX_OUTPUT         := $(PNR_DIR)/5_fix.odb
@@ -105,12 +105,20 @@ TRIM_STAMP         := $(STAMP_DIR)/5_trim.sha256
 TRIM_OUTPUT        := $(PNR_DIR)/5_trim.odb
 TRIM_COMMAND        = $(call openroad_command,trim,5_trim)
 
-FINAL_INPUTS       := $(TRIM_STAMP) flow/final.tcl
+# Port-register arrival and clock-pin slew timed again on the wires of
+# the trim database, in the func mode, and Vt swaps of clock buffers and
+# gates (flow/clock_time.tcl, header).
+CLOCK_INPUTS       := $(TRIM_STAMP) $(FLOW_SDC_FILES) flow/clock_time.tcl flow/clock.tcl
+CLOCK_STAMP        := $(STAMP_DIR)/5_clock.sha256
+CLOCK_OUTPUT       := $(PNR_DIR)/5_clock.odb
+CLOCK_COMMAND       = $(call openroad_command,clock_time,5_clock_time) && $(call openroad_command,clock,5_clock)
+
+FINAL_INPUTS       := $(CLOCK_STAMP) flow/final.tcl
 FINAL_STAMP        := $(STAMP_DIR)/6_final.sha256
 FINAL_OUTPUT       := $(PNR_DIR)/final.odb
 FINAL_COMMAND       = $(call openroad_command,final,6_final)
 
-.PHONY: floorplan place cts groute route eco skew fix trim final gds handoff check-floorplan scan-sim layout-picture congestion-map
+.PHONY: floorplan place cts groute route eco skew fix trim clock final gds handoff check-floorplan scan-sim layout-picture congestion-map
 
 floorplan: synth cells
 	$(call run_stage,FLOORPLAN,floorplan)
@@ -130,7 +138,9 @@ fix: skew
 	$(call run_stage,FIX,fix)
 trim: fix
 	$(call run_stage,TRIM,trim)
-final: trim
+clock: trim
+	$(call run_stage,CLOCK,clock)
+final: clock
 	$(call run_stage,FINAL,final)
 
 # Prints the input hash of a stage, for example make stage-hash-CTS
