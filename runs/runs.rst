@@ -49,6 +49,9 @@ clean-3  c97dcc0  fix     +8.2      0         +5.5       --        0    17,262  
 clean-3  d8bbee1  trim    +8.2      0         +5.5       --        0    17,262      Vt swaps of 3 cells; cell report: 13 HB2xp67 hold buffers off the approved list, sign-off stopped
 clean-3  fa34020  fix     --        --        --         --        0    --          second pass: 16 BUFx2 hold buffers, 6 repeaters; routed clean in 3,265 s
 clean-3  661ccaa  trim    +8.2      0         +5.6       --        0    17,262      same 3 Vt swaps; sign-off: SIGNOFF FAIL on clocks (port skew at SS, clock-pin slew at TT), setup +21.4 ps, hold +1.2 ps (clean_3.rst)
+clean-4  5a48452  placed  +13.3     0         -4.1       --        --   16,179      rebuild of clean-3 on a replaced machine: the same figures (clean_4.rst)
+clean-4  5a48452  cts     -28.2     -0.19     +2.1       --        --   17,054      same as clean-3; clock stage trial on this database (clean_4.rst)
+clean-4  5a48452  groute  -34.0     -0.03     0.0        0         --   17,078      same as clean-3
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -100,6 +103,11 @@ the ECO stage's first timing of the routed database, after that stage's
 swap of the clk_fabric tree to SLVT. Its fix and trim rows are the
 final stage's report of each stage's database; the fix and trim stages
 were added at the commits named, after the skew stage had run.
+
+clean-4 rebuilds clean-3's stages from the committed files of commit
+5a48452 into an empty build folder on a replaced machine (``make trim
+NUM_THREADS=8``), with the ECO stage of commit 480d136
+(``runs/clean_4.rst``). Its rows repeat clean-3's.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

@@ -19,34 +19,40 @@ and a small Tcl flow library driven by make.
 The design is **not signed off** at this commit. The RTL and the
 hand-off stage changed after the sign-off of run clean-1 to mend seven
 faults (`runs/clean_3.rst`, section 1); each RTL mend came with a bench
-check that fails on the RTL before it. Run clean-3 lays out the current
-RTL from an empty build folder with `make handoff NUM_THREADS=8`, and
-has built every stage to GDS and the hand-off views with the flow of
-commit 661ccaa: the routed ECO, the skew stage, and the fix and trim
-stages, which meet the last hold and slew misses on the routed database
-with 16 hold buffers, 6 repeaters and 3 Vt swaps, all of the approved
-list. The full sign-off run of that database (`make signoff` on
+check that fails on the RTL before it. Run clean-3 laid out the current
+RTL from an empty build folder with `make handoff NUM_THREADS=8` and
+built every stage to GDS and the hand-off views with the flow of commit
+661ccaa. The full sign-off run of that database (`make signoff` on
 commit 661ccaa, `runs/clean_3.rst`, section 5) ended `SIGNOFF FAIL`:
 clocks failed, on the port skew of three registers of ring FIFO entry 3
 at SS (76.1 ps from the mean against 58.8 ps) and on the clock-pin slew
-of nine pins at TT (71.2 ps against 60 ps); slack, electrical, routing,
-drc, lvs, ir, power, gatesim, equiv, crossings, bench, coverage,
-mutants and the other checks passed, and so did the project's own
-checks beside it, the cell report among them. Run clean-1, whose
-figures stood in this file up to commit 5a2c955, signed off the RTL of
-commit 0b6c109: its full sign-off run ended `SIGNOFF PASS` (29 checks
-passed; frozen, antenna, rebuilt, levels and record had nothing to
-judge) and its release run as well (30 checks passed); they hold for
-that RTL only (`runs/clean_1.rst`), and `runs/signoff.csv` now holds
-the figures of clean-3's sign-off run.
+of nine ring address registers at TT (71.2 ps against 60 ps); slack,
+electrical, routing, drc, lvs, ir, power, gatesim, equiv, crossings,
+bench, coverage, mutants and the other checks passed, and so did the
+project's own checks beside it. Both clock misses now stand in
+`signoff/pending`.
+
+Since then the flow has a clock stage after the trim stage, which times
+the tree again on the final wires at SS, TT and FF and makes Vt swaps of
+clock buffers and gates for port-register arrival and clock-pin slew,
+and the fix stage gives register clock pins over the slew bound at TT a
+leaf buffer of their own (`runs/clean_4.rst`, section 4). Neither has
+run on a routed database yet. Run clean-4 rebuilds clean-3's database
+from the committed files on a replaced machine; it repeats clean-3
+exactly (the same netlist, and the same clock-tree stage figures) and had
+reached the detailed route at this commit (`runs/clean_4.rst`). Run
+clean-1, whose figures stood in this file up to commit 5a2c955, signed
+off the RTL of commit 0b6c109: its full sign-off run and its release run
+ended `SIGNOFF PASS`; they hold for that RTL only (`runs/clean_1.rst`),
+and `runs/signoff.csv` holds the figures of clean-3's sign-off run.
 
 ## Targets and results
 
 Rows marked clean-3 come from the build of the current design and its
 full sign-off run on commit 661ccaa (`runs/clean_3.rst`, sections 3
-and 5), and rows marked bench from the sign-off run of design, bench,
-coverage and mutants on the RTL and bench of commit c0fd581 (the full
-run on 661ccaa passed the same checks). Rows marked clean-1 come
+and 5), and rows marked bench from the sign-off run of lock, design,
+bench, coverage and mutants on the RTL and bench of commit 35c2c5f
+(`runs/clean_4/signoff_ci.txt`). Rows marked clean-1 come
 from run clean-1 (`runs/clean_1.rst`) on the RTL of commit 0b6c109: a
 build of every stage from the committed files into an empty build
 folder, with the flow of commit bb51a10, the ECO stage of commit 0f314fc
@@ -71,10 +77,10 @@ final database (section 7). Earlier runs are listed in `runs/runs.rst`.
 | DRC and LVS                     | no class beyond a stock block's | drc 3 of 3 (92 of 456 windows), lvs 7 of 7 | clean-3      |
 | static IR drop                  | 3% per rail               | VDD 1.13%, VSS 1.01% at TT, workload power (fed over the 9 M9 pin shapes of each rail) | clean-3 |
 | power at the workload           | recorded                  | 71.6 mW at TT, test=workload activity, macros at their stated power | clean-3 |
-| save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | bench, c0fd581 |
-| east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | bench, c0fd581 |
-| compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | bench, c0fd581 |
-| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; lines 100%, branches 99.4%; mutants 30 of 30 and 19 of 20 (one survivor, below) | bench, c0fd581 |
+| save and restore latency        | 10 cycles each            | 10 and 9 cycles (test=workload)                      | bench, 35c2c5f |
+| east utilisation on save        | at least 0.95             | 0.9998 (4,648 words in 4,649 cycles)                 | bench, 35c2c5f |
+| compactor intake                | at least 0.9              | 0.977 (1,312 images in 1,343 cycles, 16 lanes)       | bench, 35c2c5f |
+| bench, coverage, mutants        | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; lines 100%, branches 99.4%; mutants 30 of 30 and 19 of 20 (one survivor, below) | bench, 35c2c5f |
 | gate-level runs                 | every run on both netlists | 24 of 24 items (synthesised and routed netlists) | clean-3 |
 
 ## Closed and open
@@ -87,10 +93,14 @@ Closed on the current design:
   RTL at LANES = 16, with the mends of `runs/clean_3.rst`, section 1.
 * The bench on the RTL: all 12 runs pass, and each check added for a
   mend fails on the RTL before that mend. Coverage and mutants
-  pass and run in CI.
+  pass and run in CI. The runs backpressure, reset_edges and core_reset
+  hold the restore protocol's counterexamples C1, C2 and C4 (restore
+  protocol, section 5.1), and each of these checks fails on a copy of the
+  RTL or of the save agent model with its rule broken (commit 35c2c5f).
 * Synthesis with the approved list, placement with scan (setup met at SS
   with ideal clocks, +13.3 ps, run clean-3), and CI: sign-off's lock,
-  design, bench, coverage and mutants checks pass on commit c0fd581, and
+  design, bench, coverage and mutants checks pass on commit 35c2c5f,
+  `make formal` passes (FORMAL PASS, also with an empty HOME), and
   XPROP PASS, and CI's steps after placement pass on the placement of
   run clean-3 (cell report; early sign-off of the placed database;
   floorplan check 62 of 62; scan shift 8 of 8 chains;
@@ -127,13 +137,18 @@ Open:
   signed off: the port skew of ring FIFO entry 3's registers at SS
   (76.1 ps from the mean against 58.8 ps, 3 of 1,709 port registers)
   and the clock-pin slew at TT (71.2 ps against 60 ps at
-  `u_ring.read_address[7]`, 9 of 20,471 pins). Both come from the clock
-  tree. The skew stage read its latest port register at +53.7 ps with
-  its own port-register list (1,848, from the flow SDC) and did not
-  reach this branch; why has not been found. The flow has no check of
-  clock-pin slew at TT. The next step is a scripted repair of the clock
-  tree on the routed database and a flow check of both, then sign-off
-  again; no release run was made.
+  `u_ring.read_address[7]`, 9 of 20,471 pins). Both stand in
+  `signoff/pending`. The skew stage had read its latest port register
+  at +53.7 ps before the fix stage's reroute, which also reroutes leaf
+  clock nets; the new clock stage times the tree on the final wires. A
+  trial of the clock stage on clean-4's clock-tree database found the
+  same nine ring address registers over the slew bound on one leaf net,
+  driven by a BUFx12f over a long wire, where a faster driver gained
+  only 1.3 ps; the fix stage therefore splits such nets with a leaf
+  buffer (`runs/clean_4.rst`, section 4). Neither change has run on a
+  routed database, and the clock stage counts 1,848 port registers
+  where sign-off counts 1,709 (a superset, so it checks more, not
+  fewer).
 * The hand-off views of run clean-3 come from a database that is not
   signed off (above).
 * Hold at SS is +1.2 ps in sign-off on an east receive capture register
@@ -141,15 +156,15 @@ Open:
   6 ps more (`runs/clean_3.rst`, section 3.1).
 * One mutant of the ring survives (control 19 of 20, within the bar of
   14): `to_fifo` stuck at 1 in the input select of FIFO entry 2
-  (`rtl/sre_ring.sv`, `take_input`). By reasoning it changes no output:
-  it loads entry 2 only in a cycle in which no word goes to the FIFO
-  and the FIFO then holds two words, so entry 2 lies beyond the count
-  and is written again before it is read. The tool did not decide it,
-  and no test was found that catches it.
+  (`rtl/sre_ring.sv`, `take_input`). `make formal` (`tests/formal/`,
+  about 80 s, in CI) proves by k-induction that it changes no output of
+  the ring in any cycle while `scan_en` is low, and shows that with
+  `scan_en` free it does, through a scan shift that moves a dead FIFO
+  entry to the output. The sign-off tool sets such a mutant aside only
+  when its own analysis finishes, which it did not, so no bench test can
+  catch it in functional mode and it stays a survivor.
 * The `ahb_hreadyout` flip-flop is off the scan chains, since the kit
   has no scan flip-flop with an asynchronous reset.
-* Three of the restore protocol's counterexamples (C1, C2 and C4) have
-  no bench run that holds their case (restore protocol, section 5).
 * The cell count is about 2.3 times the planned 50,000. LANES is fixed at 16
   because 8 lanes break both latency bounds, so the count was neither padded
   nor cut.
@@ -179,9 +194,13 @@ Open:
   47 partly over one and 68 clear of the macros, most of those in the
   cell-free corners (`runs/clean_1.rst`, section 9).
 * One uninterrupted `make signoff` from a fresh checkout has not been
-  made (about nine hours at 8 threads: in clean-3 the detailed route
-  took 1 h 51 min, the ECO stage 3 h 5 min and the fix stage 58 min,
-  and clean-1's sign-off run 1 h 25 min).
+  made (about nine hours at 8 threads on the machine of clean-3: the
+  detailed route took 1 h 51 min, the ECO stage 3 h 5 min and the fix
+  stage 58 min, and clean-1's sign-off run 1 h 25 min). On the machine
+  of clean-4 placement and the clock-tree stage took 1.6 and 2.4 times
+  as long as in clean-3 (`runs/clean_4.rst`), so the whole build needs
+  more than one working session, and the build folder carries it from
+  one to the next.
 * The fix stage's route unroutes the nets of every cell that abuts a
   changed cell, and such a net can come back longer or lower: in
   clean-3 the input net of `capture_data[244]` came back at 326.2 ps of
@@ -192,29 +211,34 @@ Open:
   Its route was stopped by DRT-1231 on an untouched pin in clean-1 and
   again in clean-3 (after 4,287 s, on a scan input of the compactor
   queue); the ECO stage then retries once with that cell and its row
-  neighbours unrouted, which served in clean-1.
+  neighbours unrouted, which served in both. Since commit 480d136
+  round 0 unroutes clean-3's cell from the first attempt, which saves
+  that hour on a rebuild of the same database and stops the stage if
+  the cell is gone.
 
 ## Use
 
 The sign-off tool is the installed `signoff` command; only its SIGNOFF PASS
 signs the block off. The project also needs Yosys (with read_slang),
 OpenROAD (its GUI build for `make congestion-map`), Verilator, Icarus
-Verilog, KLayout, Tcl and Python 3 on the PATH, the ASAP7 platform of
+Verilog, KLayout, SymbiYosys with Yices and Z3, Tcl and Python 3 on the
+PATH, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the Debian package rumur for
 `make model`.
 
 | Command               | What it does                                                               |
 |-----------------------|----------------------------------------------------------------------------|
-| `make ci`             | the test command: sign-off lock, design, bench, coverage and mutants; synthesis, placement, early sign-off on the placed database, floorplan, cell and four-state checks, scan shift |
+| `make ci`             | the test command: sign-off lock, design, bench, coverage and mutants; synthesis, placement, early sign-off on the placed database, floorplan, cell and four-state checks, the ring mutant proof, scan shift |
 | `make place`          | synthesis, floorplan, scan replacement, placement                          |
 | `make route`          | clock trees, global route with repair, detailed route                      |
 | `make skew`           | the routed ECO stage, then Vt swaps of the clock subtrees of late port registers |
-| `make gds`            | the routed ECO, skew, fix (hold buffers and repeaters on the routed database) and trim (Vt swaps) stages, final database, netlist, SPEF and GDS |
+| `make gds`            | the routed ECO, skew, fix (leaf clock buffers, hold buffers and repeaters on the routed database), trim (Vt swaps) and clock (Vt swaps of the tree on the final wires) stages, final database, netlist, SPEF and GDS |
 | `make handoff`        | after `make gds`: abstract LEF, timing views at the slow and fast corners under the func constraints, the func and shift SDCs, netlist, SPEF and GDS |
 | `make congestion-map` | the global route's congestion map and its spread                           |
 | `make signoff`        | everything from a clean checkout to GDS, then the full sign-off run (figures to `runs/signoff.csv`) and the project's own checks on the routed netlist |
 | `make signoff-release` | the sign-off run with the release bars on the built database (nothing may be pending), figures compared with `runs/signoff.csv` |
 | `make model`          | the Murphi models of the restore protocol (outside CI)                     |
+| `make formal`         | the proof that the ring's surviving mutant changes no output with `scan_en` low, and its control (in CI) |
 
 Each stage of the flow reruns when the content of its inputs changes, not
 their dates, and keeps its database in `build/iguana_sre/`. CI runs
