@@ -383,7 +383,12 @@ misses that are left by named edits on the routed database: hold
 buffers (BUFx2, RVT, one for each 8 ps short, at most three) in front
 of each endpoint whose hold slack at SS or FF is under 5 ps, where setup
 at SS has 45 ps of room for each, and a repeater (BUFx4f, LVT) halfway
-along each net with a load pin over 92% of the 320 ps slew limit. Both
+along each net with a load pin over 92% of the 320 ps slew limit. The
+specification holds every register clock pin to 60 ps of slew at TT, a
+corner that the other flow sessions do not load, so a session of the
+fix stage at TT alone (``flow/fix_clock.tcl``) lists the clock pins over
+50 ps, and the pins of each such net get a leaf buffer (BUFx4, RVT) at
+their centre, which splits the long leaf net that drives them. The
 cells must be on the approved list, which the kit's hold buffers
 (HBnxp67, a fractional drive) are not. It legalises only the new cells, routes only the changed
 nets and the nets of the cells that abut them, and lists every edit in
@@ -396,6 +401,14 @@ result and meets what is left by Vt swaps alone: the driver of a net
 over the slew margin takes a faster flavour, the driver of a pin under
 the hold margin a slower one where setup keeps 30 ps of room, and a
 swap stands only if no worst slack or slew count gets worse.
+
+The fix stage reroutes leaf clock nets too, so the clock stage
+(``flow/clock_time.tcl``) times the tree once more on the final wires,
+after the trim stage: port-register arrival against the mean at SS, TT
+and FF with 8 ps of margin, and clock-pin slew at TT with 6 ps. Late
+port registers get faster leaves, early ones slower, and a clock pin
+over the slew bound a faster driver, each group of swaps kept only if
+no met setup or hold slack under the flow SDC goes under zero.
 
 10.1 RTL freeze
 ---------------

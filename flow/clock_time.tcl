@@ -47,7 +47,10 @@ set skew_margin         8.0
 set slew_margin         6.0
 set vt_order            {R L SL}
 set clock_passes        4
-set skew_ports_skipped  {clk_core clk_fabric rst_core_n rst_fabric_n scan_en scan_in* scan_out*}
+# Ports with no port budget: the clocks, and the resets, which only
+# set_max_delay bounds. Counted so, clk_core has the 1,709 port
+# registers of sign-off's report of clean-3.
+set skew_ports_skipped  {clk_core clk_fabric rst_core_n rst_fabric_n}
 # A trial of the stage on an earlier database sets CLOCK_INPUT to it and
 # CLOCK_ESTIMATE to 1 for placement parasitics, and CLOCK_SLEW_LIMIT or
 # CLOCK_SKEW_SHARE to tighten a bound. The flow sets none of them.

@@ -71,13 +71,30 @@ and ``CLOCK_ESTIMATE``), at four threads, to try its measures and its
 swaps before a routed database exists. Its first lines::
 
    1848 port registers and 20471 register clock pins; skew 5% of the period less 8.0 ps; slew 60.0 ps at typical less 6.0 ps
+
+(the count of port registers is that of the first list, below)
    before: latest +78.7 ps, earliest -19.3 ps; 103 registers over; slew 62.1 ps at u_ring.write_address[7]$_SDFF_PP0_/CLK, 9 pins over; slow setup -71.2 hold 8.3; typical setup 36.4 hold 7.6; fast setup 70.3 hold 2.1
 
 * The stage counts 20,471 register clock pins, as sign-off did on
-  clean-3, and 1,848 port registers where sign-off counted 1,709. The
-  skew stage's list has the same 1,848; which 139 registers sign-off
-  leaves out has not been found. The larger list checks more registers,
-  not fewer.
+  clean-3. It first counted 1,848 port registers with the skew stage's
+  list of ports, where sign-off counted 1,709 of clk_core. Counted by
+  clock on the same database (func SDC, one corner), the 1,848 were
+  1,696 of clk_core and 152 of clk_fabric, so the skew stage's list
+  missed 13 clk_core registers. The ports decide it:
+
+  ===============================================  ==================
+  Ports left out                                   clk_core registers
+  ===============================================  ==================
+  clocks, resets, scan ports (skew stage)          1,696
+  clocks, scan ports                               1,698
+  clocks                                           1,711
+  clocks, resets                                   1,709
+  ===============================================  ==================
+
+  The scan ports carry 13 registers of their own, the chain ends, and
+  sign-off counts them while it leaves the resets out. The clock stage
+  now leaves out only the clocks and the resets, and counts 1,709, as
+  sign-off did.
 * The nine clock pins over the slew bound (59.7 to 62.1 ps at TT) are
   the ring's address registers (``read_address`` and
   ``write_address``), the same nine that sign-off found over 60 ps at TT

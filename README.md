@@ -145,10 +145,10 @@ Open:
   same nine ring address registers over the slew bound on one leaf net,
   driven by a BUFx12f over a long wire, where a faster driver gained
   only 1.3 ps; the fix stage therefore splits such nets with a leaf
-  buffer (`runs/clean_4.rst`, section 4). Neither change has run on a
-  routed database, and the clock stage counts 1,848 port registers
-  where sign-off counts 1,709 (a superset, so it checks more, not
-  fewer).
+  buffer (`runs/clean_4.rst`, section 4). The skew stage's list of port
+  registers missed the 13 clk_core registers at the scan chain ends,
+  which sign-off counts; the clock stage counts 1,709 of clk_core, as
+  sign-off did. Neither change has run on a routed database.
 * The hand-off views of run clean-3 come from a database that is not
   signed off (above).
 * Hold at SS is +1.2 ps in sign-off on an east receive capture register
