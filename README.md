@@ -37,7 +37,9 @@ the tree again on the final wires at SS, TT and FF and makes Vt swaps of
 clock buffers and gates for port-register arrival and clock-pin slew,
 and the fix stage gives register clock pins over the slew bound at TT a
 leaf buffer of their own (`runs/clean_4.rst`, section 4). Neither has
-run on a routed database yet. Run clean-4 rebuilds clean-3's database
+run on a routed database yet, so the layout figures below are clean-3's,
+from the flow of commit 661ccaa, and no layout of this commit's flow
+exists. Run clean-4 rebuilds clean-3's database
 from the committed files on a replaced machine; it repeats clean-3
 exactly (the same netlist, and the same clock-tree stage figures) and had
 reached the detailed route at this commit (`runs/clean_4.rst`). Run
