@@ -27,13 +27,18 @@ floorplan   42 s          24 s
 place       2,705 s       1,723 s
 cts         2,072 s       859 s
 groute      1,187 s       590 s
-route       running       6,680 s
+route       15,419 s      6,680 s
 ==========  ============  ============
 
 Every stage shared the machine with bench, proof and clock-stage
 trials of two to four threads each, so these times are upper figures
-for this machine. The detailed route's first pass took about twice as
-long as clean-3's.
+for this machine. The detailed route took 2.3 times as long as
+clean-3's, with the machine otherwise nearly idle after its first hour.
+It ended with no violation after eight passes whose counts match
+clean-3's (45,409, 12,515, 10,480, 640, 30, 1, 1 and 0), with
+1,087,660 um of wire and 1,505,345 vias, as in clean-3, at a peak of
+43.8 GB. The ECO stage then started and was stopped at once, so that
+the next session starts it afresh on ``4_route.odb``.
 
 2. Identity with clean-3
 ========================
@@ -162,5 +167,7 @@ to come.
 ==========
 
 This run has not reached the ECO, skew, fix, trim, clock and final
-stages, GDS, the hand-off views or sign-off. Neither the fix stage's
+stages, GDS, the hand-off views or sign-off. The build folder holds the
+routed database with its stage stamp, which the current commit's make
+keeps, since the inputs of every stage up to the route are unchanged. Neither the fix stage's
 leaf clock buffers nor the clock stage has run on a routed database.

@@ -52,6 +52,7 @@ clean-3  661ccaa  trim    +8.2      0         +5.6       --        0    17,262  
 clean-4  5a48452  placed  +13.3     0         -4.1       --        --   16,179      rebuild of clean-3 on a replaced machine: the same figures (clean_4.rst)
 clean-4  5a48452  cts     -28.2     -0.19     +2.1       --        --   17,054      same as clean-3; clock stage trial on this database (clean_4.rst)
 clean-4  5a48452  groute  -34.0     -0.03     0.0        0         --   17,078      same as clean-3
+clean-4  5a48452  route   --        --        --         0         0    --          routed in 15,419 s (clean-3: 6,680 s), the same violation counts and wire
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)

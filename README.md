@@ -41,8 +41,10 @@ run on a routed database yet, so the layout figures below are clean-3's,
 from the flow of commit 661ccaa, and no layout of this commit's flow
 exists. Run clean-4 rebuilds clean-3's database
 from the committed files on a replaced machine; it repeats clean-3
-exactly (the same netlist, and the same clock-tree stage figures) and had
-reached the detailed route at this commit (`runs/clean_4.rst`). Run
+exactly (the same netlist, the same clock-tree and global-route figures,
+and a detailed route with the same violation counts and wire) and has
+built every stage up to the detailed route, which the build folder
+keeps for the ECO stage (`runs/clean_4.rst`). Run
 clean-1, whose figures stood in this file up to commit 5a2c955, signed
 off the RTL of commit 0b6c109: its full sign-off run and its release run
 ended `SIGNOFF PASS`; they hold for that RTL only (`runs/clean_1.rst`),
@@ -199,10 +201,10 @@ Open:
   made (about nine hours at 8 threads on the machine of clean-3: the
   detailed route took 1 h 51 min, the ECO stage 3 h 5 min and the fix
   stage 58 min, and clean-1's sign-off run 1 h 25 min). On the machine
-  of clean-4 placement and the clock-tree stage took 1.6 and 2.4 times
-  as long as in clean-3 (`runs/clean_4.rst`), so the whole build needs
-  more than one working session, and the build folder carries it from
-  one to the next.
+  of clean-4 placement, the clock-tree stage and the detailed route took
+  1.6, 2.4 and 2.3 times as long as in clean-3 (the route 4 h 17 min,
+  `runs/clean_4.rst`), so the whole build needs more than one working
+  session, and the build folder carries it from one to the next.
 * The fix stage's route unroutes the nets of every cell that abuts a
   changed cell, and such a net can come back longer or lower: in
   clean-3 the input net of `capture_data[244]` came back at 326.2 ps of
