@@ -53,6 +53,10 @@ clean-4  5a48452  placed  +13.3     0         -4.1       --        --   16,179  
 clean-4  5a48452  cts     -28.2     -0.19     +2.1       --        --   17,054      same as clean-3; clock stage trial on this database (clean_4.rst)
 clean-4  5a48452  groute  -34.0     -0.03     0.0        0         --   17,078      same as clean-3
 clean-4  5a48452  route   --        --        --         0         0    --          routed in 15,419 s (clean-3: 6,680 s), the same violation counts and wire
+clean-5  e5e0d88  placed  +13.3     0         -4.1       --        --   16,179      current flow from an empty build folder: the same figures (clean_5.rst)
+clean-5  e5e0d88  cts     -28.2     -0.19     +2.1       --        --   17,054      same as clean-3
+clean-5  e5e0d88  groute  -34.0     -0.03     0.0        0         --   17,078      same as clean-3
+clean-5  e5e0d88  route   -6.3      -0.01     -27.8      0         0    17,078      routed in 8,496 s; ECO stage's first timing as clean-3's
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -109,6 +113,11 @@ clean-4 rebuilds clean-3's stages from the committed files of commit
 5a48452 into an empty build folder on a replaced machine (``make trim
 NUM_THREADS=8``), with the ECO stage of commit 480d136
 (``runs/clean_4.rst``). Its rows repeat clean-3's.
+
+clean-5 builds every stage of the current flow, commit e5e0d88, from
+the committed files into an empty build folder (``make handoff
+NUM_THREADS=8``, ``runs/clean_5.rst``). Its route row is the ECO
+stage's first timing of the routed database, as for clean-3.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS
