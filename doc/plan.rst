@@ -408,7 +408,9 @@ after the trim stage: port-register arrival against the mean at SS, TT
 and FF with 8 ps of margin, and clock-pin slew at TT with 6 ps. Late
 port registers get faster leaves, early ones slower, and a clock pin
 over the slew bound a faster driver, each group of swaps kept only if
-no met setup or hold slack under the flow SDC goes under zero.
+no met setup or hold slack under the flow SDC goes under zero. The port
+registers are those of the func mode: the registers that any port but
+a clock or a reset reaches, or is reached from, with scan_en held at 0.
 
 10.1 RTL freeze
 ---------------

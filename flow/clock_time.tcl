@@ -129,6 +129,15 @@ foreach pin [all_registers -clock_pins] {
   lappend clock_pins $pin
 }
 
+# Port registers are those of the func mode, in which scan_en is held
+# at 0 (func SDC, Mode). The flow SDC leaves scan_en free, and its
+# fanout then reaches the scan enable of every register, so the count
+# holds it at 0 and frees it again for the timing.
+set scan_en_port [get_ports -quiet scan_en]
+if {[llength $scan_en_port] != 1} {
+  error "clock: no scan_en port"
+}
+set_case_analysis 0 $scan_en_port
 set port_registers {}
 foreach pin [get_fanout -from $budget_inputs -endpoints_only -flat -trace_arcs enabled] {
   if {[$pin is_top_level_port]} continue
@@ -146,8 +155,12 @@ foreach pin [get_fanin -to $budget_outputs -startpoints_only -flat -trace_arcs e
     dict set port_registers [get_full_name $clock_pin] $clock_pin
   }
 }
+unset_case_analysis $scan_en_port
 if {[dict size $port_registers] == 0 || [llength $clock_pins] == 0} {
   error "clock: no port register or no register clock pin found"
+}
+if {[dict size $port_registers] >= [llength $clock_pins]} {
+  error "clock: every register counts as a port register ([dict size $port_registers])"
 }
 
 # ----------------------------------------------------------------

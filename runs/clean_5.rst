@@ -27,6 +27,7 @@ place       1,778 s       1,723 s       2,705 s
 cts         994 s         859 s         2,072 s
 groute      660 s         590 s         1,187 s
 route       8,496 s       6,680 s       15,419 s
+eco         7,730 s       11,125 s      --
 ==========  ============  ============  ============
 
 2. Identity with clean-3
@@ -47,3 +48,55 @@ Synthesis gave the netlist of the same SHA-256 (3b8bba36d0dc9aef...).
 The detailed route ended with no violation after eight passes with
 clean-3's counts (45,409, 12,515, 10,480, 640, 30, 1, 1 and 0), with
 1,087,660 um of wire and 1,505,345 vias, at a peak of 44.2 GB.
+
+3. ECO stage
+============
+
+Round 0 timed the routed database as clean-3 did (setup -6.3 ps, hold
+-27.8 ps, TNS -172.0 ps, 35 slew misses), and its repair changed 2,574
+cells and took the wires off 5,072 nets, as in clean-3. With the cell
+of ``eco_access_cells`` unrouted from the start, the first route
+attempt ended with no violation in 6,174 s (clean-3 needed a second
+attempt after 4,287 s lost to DRT-1231). Rounds 1 and 2 timed setup at
++21.4 ps, hold at -8.3 ps (TNS -13.2 ps) and two slew misses, found no
+Vt swap, and the stage ended after 7,730 s with the database of
+clean-3's ECO row (128,304 standard cells).
+
+4. Trials on the routed databases
+=================================
+
+While the ECO stage ran, the fix stage's first two sessions and the
+clock stage's first session were tried on copies of this run's
+databases in a scratch folder, at three and four threads, with the
+trial sessions marked first for the kernel's out-of-memory killer. A
+first clock trial beside the ECO stage's route was killed that way.
+
+* ``fix_clock.tcl`` and ``fix_edit.tcl`` on ``4_route.odb`` with the
+  ECO stage's round 0 extraction: the same nine ring address clock pins
+  as in clean-3 are over the 50 ps bound at TT, now at 73.4 to 77.0 ps
+  on the routed wire (62.1 ps at most with placement parasitics), all
+  on ``clknet_2_3_0_clk_ring_regs``; the edit put one BUFx4 (RVT) at
+  (57.8, 205.2) um, as in clean-4's trial. On that database, before the
+  ECO repair, the edit also listed 85 hold endpoints and 27 slew nets.
+* ``clock_time.tcl`` on the ECO stage's database after round 0's route,
+  with its own extraction, under the flow SDC: it counted all 20,471
+  registers as port registers, since the flow SDC leaves ``scan_en``
+  free and its fanout reaches every scan enable (latest +87.0 ps,
+  earliest -87.2 ps, 492 registers over the bound). The clock stage
+  now holds ``scan_en`` at 0 while it counts, as the func mode does,
+  and stops if every register counts. Run again so, it counted 1,861
+  port registers (1,709 of clk_core, as sign-off counted for clean-3,
+  and 152 of clk_fabric):
+
+     before: latest +87.0 ps, earliest -49.7 ps; 118 registers over; slew 72.1 ps at u_ring.read_address[7]$_SDFF_PP0_/CLK, 9 pins over; slow setup 21.4 hold -6.5; typical setup 74.3 hold -5.9; fast setup 93.3 hold -8.3
+     after: latest +53.7 ps, earliest -48.6 ps; 52 registers over; slew 69.7 ps at u_ring.read_address[7]$_SDFF_PP0_/CLK, 9 pins over; slow setup 21.4 hold -6.5; typical setup 74.3 hold -5.9; fast setup 93.3 hold -8.3
+     46 cells swapped; 9 items over the specification's clock limits
+
+  The 46 swaps were leaves of two west port branches and of ring FIFO
+  entry 3's gated clock, two branch buffers and the ring address
+  driver. After them no port register is beyond 58.8 ps from the mean
+  in this extraction, but 52 are inside the stage's 8 ps margin (at
+  most +53.7 ps, at FF), and the ring address pins stay over the slew
+  bound, which the fix stage's leaf buffer is there to meet. The hold
+  misses at FF are the ECO stage's, which the fix stage repairs. The
+  session took 9 min 22 s and 5.7 GB.

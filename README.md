@@ -38,13 +38,17 @@ clock buffers and gates for port-register arrival and clock-pin slew,
 and the fix stage gives register clock pins over the slew bound at TT a
 leaf buffer of their own (`runs/clean_4.rst`, section 4). Neither has
 run on a routed database yet, so the layout figures below are clean-3's,
-from the flow of commit 661ccaa, and no layout of this commit's flow
-exists. Run clean-4 rebuilds clean-3's database
-from the committed files on a replaced machine; it repeats clean-3
-exactly (the same netlist, the same clock-tree and global-route figures,
-and a detailed route with the same violation counts and wire) and has
-built every stage up to the detailed route, which the build folder
-keeps for the ECO stage (`runs/clean_4.rst`). Run
+from the flow of commit 661ccaa, and no finished layout of this
+commit's flow exists. Run clean-4's build folder was lost with its
+machine. Run clean-5 builds the flow of commit e5e0d88 from an empty
+build folder (`runs/clean_5.rst`); it repeats clean-3 exactly up to and
+including the routed ECO stage (the same netlist, clock-tree,
+global-route and ECO figures), and was still running at this commit. A
+trial of the clock stage on its ECO database found that the stage
+counted every register as a port register under the flow SDC, which
+leaves `scan_en` free; it now counts them with `scan_en` held at 0, as
+the func mode does (1,861 port registers: 1,709 of clk_core and 152 of
+clk_fabric). Run
 clean-1, whose figures stood in this file up to commit 5a2c955, signed
 off the RTL of commit 0b6c109: its full sign-off run and its release run
 ended `SIGNOFF PASS`; they hold for that RTL only (`runs/clean_1.rst`),
