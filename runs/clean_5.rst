@@ -100,3 +100,7 @@ first clock trial beside the ECO stage's route was killed that way.
   bound, which the fix stage's leaf buffer is there to meet. The hold
   misses at FF are the ECO stage's, which the fix stage repairs. The
   session took 9 min 22 s and 5.7 GB.
+* The new stop was seen to fail once on a bad input: a scratch copy
+  of ``clock_time.tcl`` with the case analysis on ``scan_en`` taken out
+  stopped on the same database with
+  ``clock: every register counts as a port register (20471)``.
