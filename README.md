@@ -207,8 +207,12 @@ Open:
   stage 58 min, and clean-1's sign-off run 1 h 25 min). On the machine
   of clean-4 placement, the clock-tree stage and the detailed route took
   1.6, 2.4 and 2.3 times as long as in clean-3 (the route 4 h 17 min,
-  `runs/clean_4.rst`), so the whole build needs more than one working
-  session, and the build folder carries it from one to the next.
+  `runs/clean_4.rst`). On the machine of clean-5 the route took 2 h
+  22 min and the ECO stage 2 h 9 min (its first route attempt now
+  passes), and the build to the fix stage about six hours
+  (`runs/clean_5.rst`), so the whole build and its sign-off run need
+  more than one working session, and the build folder carries it from
+  one to the next when it survives.
 * The fix stage's route unroutes the nets of every cell that abuts a
   changed cell, and such a net can come back longer or lower: in
   clean-3 the input net of `capture_data[244]` came back at 326.2 ps of
