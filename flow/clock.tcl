@@ -46,10 +46,13 @@ set swaps_file [open $pnr_dir/5_clock_swaps.txt r]
 set count 0
 foreach line [split [read $swaps_file] \n] {
   if {[string trim $line] eq ""} continue
-  if {[llength $line] != 2} {
+  # Database names escape brackets with a backslash, which a Tcl list
+  # would take away, so the fields are split as words.
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     error "clock: cannot read the line '$line' of 5_clock_swaps.txt"
   }
-  lassign $line name master_name
+  lassign $fields name master_name
   set instance [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$instance eq "NULL" || $master eq "NULL"} {
