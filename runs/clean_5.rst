@@ -28,6 +28,9 @@ cts         994 s         859 s         2,072 s
 groute      660 s         590 s         1,187 s
 route       8,496 s       6,680 s       15,419 s
 eco         7,730 s       11,125 s      --
+skew        502 s         375 s         --
+fix         3,285 s       3,841 s       --
+trim        242 s         311 s         --
 ==========  ============  ============  ============
 
 2. Identity with clean-3
@@ -104,3 +107,56 @@ first clock trial beside the ECO stage's route was killed that way.
   of ``clock_time.tcl`` with the case analysis on ``scan_en`` taken out
   stopped on the same database with
   ``clock: every register counts as a port register (20471)``.
+
+5. Skew, fix and trim stages
+============================
+
+The skew stage (its own list of 1,848 port registers) made clean-3's
+swaps. The fix stage's first session listed 15 register clock pins over
+50 ps at TT, all ring address registers on two leaf nets:
+``clknet_2_3_0_clk_ring_regs`` (nine pins, 68.8 to 72.1 ps) and
+``clknet_2_2_0_clk_ring_regs`` (six pins, 51.7 to 53.5 ps). The edit
+gave each net a BUFx4 (RVT) leaf buffer next to the registers, at
+(57.8, 205.2) and (57.6, 205.5) um, and added 16 hold buffers and 6
+repeaters, as in clean-3's second fix pass; the route of the 45 changed
+nets and 275 neighbour nets ended with no violation on its first attempt
+in 2,869 s. The trim stage made clean-3's three Vt swaps and left one
+slew pin inside its margin (``capture_data[244]``, 303.8 ps against the
+320 ps limit), as in clean-3.
+
+6. Clock stage
+==============
+
+The clock stage's first session timed the trim database on its own
+extraction at SS, TT and FF::
+
+   1861 port registers and 20471 register clock pins; skew 5% of the period less 8.0 ps; slew 60.0 ps at typical less 6.0 ps
+   before: latest +76.0 ps, earliest -49.0 ps; 55 registers over; slew 45.3 ps at u_expander.partial_beat[446]$_DFF_P_/CLK, 0 pins over; slow setup 21.3 hold 7.1; typical setup 74.3 hold 7.6; fast setup 93.3 hold 5.1
+   after: latest +53.6 ps, earliest -48.8 ps; 52 registers over; slew 45.3 ps at u_expander.partial_beat[446]$_DFF_P_/CLK, 0 pins over; slow setup 21.3 hold 7.1; typical setup 74.3 hold 7.3; fast setup 93.3 hold 4.4
+
+* Clock-pin slew: with the fix stage's two leaf buffers, the worst
+  register clock pin reads 45.3 ps at TT (clean-3's sign-off: 71.2 ps
+  at ``u_ring.read_address[7]``), and none is over the bound.
+* Port skew: before the stage the latest port register read +76.0 ps
+  from the mean, where sign-off read 76.1 ps at ring FIFO entry 3 in
+  clean-3. The stage's 15 swap steps on 8 cells (the seven leaves of that entry's gated
+  clock to LVT and then to SLVT, and its branch buffer to LVT) took
+  that entry to +53.7 ps at SS and the latest port register to
+  +53.6 ps at FF, inside the 58.8 ps limit. 52 port registers of the
+  west read-data capture and write-data registers, whose leaves the
+  skew stage had already swapped, stay inside the stage's 8 ps margin
+  (51.6 to 53.6 ps at FF); the stage left them as they were.
+* Hold stays met at every corner in the flow's timing (+7.1, +7.3 and
+  +4.4 ps at SS, TT and FF), setup at +21.3 ps.
+
+The second session (``clock.tcl``) stopped at once: the swap list names
+cells by their database names, whose brackets are escaped
+(``clkbuf_leaf_0_u_ring.g_fifo\[3\].gated_clk``), and reading each line
+as a Tcl list took the backslashes out. Commit 5d86131 splits the line
+into words; the stage was started again from the trim database with
+that session alone changed. The skew stage's reader has the same form
+and read this run's list only because none of its names has a bracket.
+
+Run again, the second session applied the 8 swaps (flow SDC: hold at FF
++5.1 to +4.4 ps, setup unchanged at +21.3 ps) and wrote ``5_clock.odb``
+(clock stage 302 s and 141 s).
