@@ -57,6 +57,8 @@ clean-5  e5e0d88  placed  +13.3     0         -4.1       --        --   16,179  
 clean-5  e5e0d88  cts     -28.2     -0.19     +2.1       --        --   17,054      same as clean-3
 clean-5  e5e0d88  groute  -34.0     -0.03     0.0        0         --   17,078      same as clean-3
 clean-5  e5e0d88  route   -6.3      -0.01     -27.8      0         0    17,078      routed in 8,496 s; ECO stage's first timing as clean-3's
+clean-5  e5e0d88  eco     +21.4     0         -8.3       --        0    17,261      first route attempt clean in 6,174 s; clean-3's figures (clean_5.rst)
+clean-5  5d86131  final   +14.9     0         +4.0       --        0    17,263      2 leaf clock buffers, 8 clock swaps; flow: clock-pin slew 45.3 ps at TT, port registers within 53.6 ps (clean_5.rst)
 =======  =======  ======  ========  ========  =========  ========  ===  ==========  =========================================
 
 Area is the standard-cell area after placement, without macros (6,623 um2)
@@ -117,7 +119,9 @@ NUM_THREADS=8``), with the ECO stage of commit 480d136
 clean-5 builds every stage of the current flow, commit e5e0d88, from
 the committed files into an empty build folder (``make handoff
 NUM_THREADS=8``, ``runs/clean_5.rst``). Its route row is the ECO
-stage's first timing of the routed database, as for clean-3.
+stage's first timing of the routed database, as for clean-3. Its final
+row is the final stage's report, after the clock stage of commit
+5d86131, which differs from e5e0d88 in the clock stage alone.
 
 eco-2 continues eco-1's database with a second ECO round of threshold-
 voltage swaps alone (commit a95dfea, ``runs/eco_2.rst``). Its setup WNS

@@ -36,19 +36,22 @@ Since then the flow has a clock stage after the trim stage, which times
 the tree again on the final wires at SS, TT and FF and makes Vt swaps of
 clock buffers and gates for port-register arrival and clock-pin slew,
 and the fix stage gives register clock pins over the slew bound at TT a
-leaf buffer of their own (`runs/clean_4.rst`, section 4). Neither has
-run on a routed database yet, so the layout figures below are clean-3's,
-from the flow of commit 661ccaa, and no finished layout of this
-commit's flow exists. Run clean-4's build folder was lost with its
-machine. Run clean-5 builds the flow of commit e5e0d88 from an empty
-build folder (`runs/clean_5.rst`); it repeats clean-3 exactly up to and
-including the routed ECO stage (the same netlist, clock-tree,
-global-route and ECO figures), and was still running at this commit. A
-trial of the clock stage on its ECO database found that the stage
-counted every register as a port register under the flow SDC, which
-leaves `scan_en` free; it now counts them with `scan_en` held at 0, as
-the func mode does (1,861 port registers: 1,709 of clk_core and 152 of
-clk_fabric). Run
+leaf buffer of their own (`runs/clean_4.rst`, section 4). The layout
+figures below are clean-3's, from the flow of commit 661ccaa. Run clean-4's build folder was lost
+with its machine. Run clean-5 built the flow of commit 5d86131 from an
+empty build folder to the final database (`runs/clean_5.rst`): it
+repeats clean-3 exactly up to and including the routed ECO stage, and
+on its final wires, in the flow's own extraction, the fix stage's two
+leaf clock buffers took the worst register clock-pin slew at TT to
+45.3 ps (none over 60 ps) and the clock stage's swaps took the latest
+port register to +53.6 ps from the mean (limit 58.8 ps); the final
+stage's report reads setup +14.9 ps at SS and hold +4.0 ps. No full
+sign-off run of clean-5's database has been made, so the figures below
+stay clean-3's and nothing of the current RTL is signed off. A trial on
+clean-5's ECO database found that the clock stage counted every
+register as a port register under the flow SDC, which leaves `scan_en`
+free; it now counts them with `scan_en` held at 0, as the func mode
+does (1,861: 1,709 of clk_core and 152 of clk_fabric). Run
 clean-1, whose figures stood in this file up to commit 5a2c955, signed
 off the RTL of commit 0b6c109: its full sign-off run and its release run
 ended `SIGNOFF PASS`; they hold for that RTL only (`runs/clean_1.rst`),
@@ -141,6 +144,12 @@ current design:
 
 Open:
 
+* Run clean-5's final database, which holds the clock repairs, has had
+  no full sign-off run (`runs/clean_5.rst`); the two clock rows stay in
+  `signoff/pending` until one passes. The skew stage's reader of its
+  swap list takes each line as a Tcl list, which drops the backslashes
+  of escaped database names; its lists have held no such name so far,
+  and the clock stage's reader was mended in commit 5d86131.
 * Clocks fail on run clean-3's final database, so the design is not
   signed off: the port skew of ring FIFO entry 3's registers at SS
   (76.1 ps from the mean against 58.8 ps, 3 of 1,709 port registers)
@@ -156,7 +165,7 @@ Open:
   buffer (`runs/clean_4.rst`, section 4). The skew stage's list of port
   registers missed the 13 clk_core registers at the scan chain ends,
   which sign-off counts; the clock stage counts 1,709 of clk_core, as
-  sign-off did. Neither change has run on a routed database.
+  sign-off did. Both changes ran in clean-5 (above).
 * The hand-off views of run clean-3 come from a database that is not
   signed off (above).
 * Hold at SS is +1.2 ps in sign-off on an east receive capture register
