@@ -160,3 +160,22 @@ and read this run's list only because none of its names has a bracket.
 Run again, the second session applied the 8 swaps (flow SDC: hold at FF
 +5.1 to +4.4 ps, setup unchanged at +21.3 ps) and wrote ``5_clock.odb``
 (clock stage 302 s and 141 s).
+
+7. Final database, GDS and hand-off views
+========================================
+
+The final stage (374 s) wrote the final database, netlist, SPEF and
+report: 128,328 standard cells, setup +14.9 ps at SS and hold +4.0 ps
+in the flow's timing. ``make handoff`` then wrote the GDS and the
+hand-off views (func at SS and FF, shift at SS), each in a session of
+its own. The build folder keeps every stage with its stamp.
+
+8. Not run
+==========
+
+No full sign-off run (``make signoff``) of this database has been made,
+nor the release run, nor the project's own checks on its routed
+netlist. A sign-off run of the clocks check alone (``--only clocks``,
+no sign-off) was started on the final database at 13:20 (UTC) and had
+not ended when the session's work was landed; its result is not known.
+The two clock rows therefore stay in ``signoff/pending``.
